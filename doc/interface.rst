@@ -1,0 +1,438 @@
+Ainslie-AFFT interface
+======================
+
+The tile ``afft_tile`` encodes rows of 1,024 coefficients over GF(2^64) into
+codewords of 4,096 symbols (rate 1/4). Rows enter on a 256-bit AXI4-Stream,
+codewords leave on a 512-bit AXI4-Stream, and software controls the tile over
+APB on its own clock. This note gives everything that is seen at the ports and
+in the registers. The arithmetic (field, bases, evaluation points) is in the
+specification, and the reference model in ``model/`` computes every codeword
+from a row and a twiddle table.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz (10 ns in shift mode)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to everything
+   * - ``pclk``
+     - in
+     - APB clock, 200 MHz (10 ns in shift mode), asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous to everything
+
+Each reset is sampled by a two-stage synchronizer in its own clock domain, for
+assertion as well as release, so every port handshake changes only after an
+edge of its own clock. While a reset is low, and until the logic behind a port
+has left reset, that port accepts no transfer.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` falls
+     - ``in_tready`` and ``out_tvalid`` are low from the fourth ``clk`` edge after
+       the fall at the latest. Every row in the tile (input buffer, Taylor
+       engine, partitions, output FIFO) is discarded. ``CTRL.ENABLE`` and
+       ``ERROR`` clear. The twiddle tables keep their contents.
+   * - ``rst_n`` rises
+     - The core leaves reset on the fifth ``clk`` edge after the rise at the
+       latest and the port gates reopen one edge after that. The tile is
+       disabled, so ``in_tready`` stays low until software sets
+       ``CTRL.ENABLE``.
+   * - ``presetn`` falls
+     - ``pready`` is held low from the fourth ``pclk`` edge after the fall at
+       the latest. An APB access in progress is abandoned. The APB holding
+       registers (``TWIDDLE_LOW``, ``TWIDDLE_HIGH``, sensor result) clear. The
+       core keeps running with its enable and errors unchanged.
+   * - ``presetn`` rises
+     - APB accesses are accepted from the sixth ``pclk`` edge after the rise.
+
+Minimum reset lengths:
+
+- ``rst_n`` low for at least 40 ns. That covers the core synchronizer and
+  reset tree (8 ``clk`` cycles) and lasts 8 ``pclk`` cycles, so that the APB
+  side sees the core reset through its synchronizer (3 ``pclk`` cycles) and a
+  pending core access ends with ``pslverr`` before the core leaves reset.
+- ``presetn`` low for at least 200 ns (40 ``pclk`` cycles). That covers a
+  sensor conversion already started (at most 32 ``pclk`` cycles), which the
+  sensor finishes on its own, and the core's view of the APB handshake
+  (3 ``clk`` cycles).
+
+A write whose handshake is cut by either reset may or may not take effect.
+Its access ends with ``pslverr`` when only the core is reset, and is simply
+abandoned when the APB side is reset.
+
+Input stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``in_tdata[255:0]``
+     - in
+     - four coefficients, ``in_tdata[64k+63:64k]`` is coefficient ``4p+k`` of beat ``p``
+   * - ``in_tvalid``
+     - in
+     - AXI4-Stream valid
+   * - ``in_tlast``
+     - in
+     - last beat of a row, expected on beat 255
+   * - ``in_tready``
+     - out
+     - AXI4-Stream ready
+
+A row is 256 beats (1,024 coefficients, lowest degree first) in the external
+polynomial basis. A beat is taken on a ``clk`` edge where ``in_tvalid`` and
+``in_tready`` are both high. ``in_tready`` can fall at any time, because the
+two row buffers can both be full.
+
+Framing. The tile counts beats from 0. Where the source and the count
+disagree, the tile realigns to the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``in_tlast`` on beat 255
+     - normal row, encoded
+   * - ``in_tlast`` on beat k < 255 (early)
+     - the partial row is discarded, ``ERROR.EARLY_LAST`` is set, and the
+       next beat is beat 0 of a new row
+   * - beat 255 without ``in_tlast`` (missing or late)
+     - the row is discarded, ``ERROR.MISSING_LAST`` is set, and every later
+       beat up to and including the next beat with ``in_tlast`` is discarded;
+       the beat after that is beat 0 of a new row
+
+A discarded row produces no codeword. After a core reset in the middle of a
+row the tile starts at beat 0 while the source may still be sending the old
+row: the source's ``in_tlast`` then comes early, and the rule above drops the
+rest of the old row.
+
+Enable. ``in_tready`` is high only while the tile is enabled, or while a row
+that was started before the tile was disabled is still arriving. Clearing
+``CTRL.ENABLE`` in the middle of a row accepts that row to its end (its
+``in_tlast`` beat, or the end of a discard), then lowers ``in_tready``. Every
+accepted row is encoded and drained whatever the enable does. The tile is
+idle when no row remains anywhere, from the input buffer to the output FIFO.
+
+Output stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``out_tdata[511:0]``
+     - out
+     - two symbols of each coset, see below
+   * - ``out_tvalid``
+     - out
+     - AXI4-Stream valid
+   * - ``out_tlast``
+     - out
+     - beat 511 of a codeword
+   * - ``out_tready``
+     - in
+     - AXI4-Stream ready
+
+A codeword is 512 beats. Symbol ``k`` of the codeword is the row polynomial
+evaluated at the point whose Cantor coordinates are the bits of ``k``
+(``k = 1024c + j`` for coset ``c``). Beat ``p`` carries symbols ``2p`` and
+``2p+1`` of every coset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - symbol
+   * - ``out_tdata[128c+63:128c]``
+     - ``1024c + 2p``
+   * - ``out_tdata[128c+127:128c+64]``
+     - ``1024c + 2p + 1``
+
+Symbols are in the external polynomial basis. Codewords leave in the order in
+which their rows were accepted. ``out_tvalid`` can be low between beats.
+Once ``out_tvalid`` is high, ``out_tdata`` and ``out_tlast`` hold until the
+beat is taken. ``out_tready`` may stay low for any time, during a drain
+too: the partitions stop sending and no symbol is lost.
+
+Throughput. With ``in_tvalid`` and ``out_tready`` held high, successive
+``out_tlast`` beats are at most 3,400 ``clk`` cycles apart.
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - APB control
+   * - ``paddr[11:0]``
+     - in
+     - byte address; bits 1:0 must be zero
+   * - ``pwdata[31:0]``
+     - in
+     - write data
+   * - ``prdata[31:0]``
+     - out
+     - read data, valid in the cycle where ``pready`` is high
+   * - ``pready``
+     - out
+     - wait states while low
+   * - ``pslverr``
+     - out
+     - error response, valid in the cycle where ``pready`` is high
+
+Accesses follow APB3 (setup phase, access phase, wait states while ``pready``
+is low). ``pslverr`` is returned, and a write has no effect, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - address not in the map, or ``paddr[1:0]`` not zero
+     - ``pslverr``, read data 0
+   * - write to a read-only register
+     - ``pslverr``
+   * - write to ``CTRL``, ``ERROR`` or ``TWIDDLE_WRITE`` while the core is in
+       reset, or cut by a core reset
+     - ``pslverr``
+   * - ``TWIDDLE_WRITE`` while the tile is enabled or not idle
+     - ``pslverr``, no table changes
+   * - ``SENSOR_REQUEST`` write while a conversion is running
+     - ``pslverr``, the running conversion goes on
+
+Writes to ``CTRL``, ``ERROR`` and ``TWIDDLE_WRITE`` are carried to the core by
+a request and acknowledge handshake, so their access has wait states (about
+four ``pclk`` cycles). Every other access completes in its first access
+cycle. Reads never wait and never fail for a core reset: they return status
+synchronized into ``pclk``, which lags the core by at most three ``pclk``
+cycles.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0
+     - [0] ``ENABLE``. A write sets the core's enable; a read returns the
+       core's enable.
+   * - 0x004
+     - ``STATUS``
+     - ro
+     - see fields
+     - [0] ``ENABLED`` (same as ``CTRL.ENABLE``), [1] ``IDLE``, [2]
+       ``CORE_RESET`` (the core is in reset), [3] ``SENSOR_BUSY``
+   * - 0x008
+     - ``ERROR``
+     - rw1c
+     - 0
+     - [0] ``EARLY_LAST``, [1] ``MISSING_LAST``, [2] ``COSET`` (a partition
+       saw a malformed broadcast). Sticky; writing 1 to a bit clears it.
+   * - 0x010
+     - ``TWIDDLE_LOW``
+     - rw
+     - 0
+     - bits 31:0 of the next table entry
+   * - 0x014
+     - ``TWIDDLE_HIGH``
+     - rw
+     - 0
+     - bits 63:32 of the next table entry
+   * - 0x018
+     - ``TWIDDLE_WRITE``
+     - wo, reads 0
+     - 0
+     - [5:0] ``ENTRY``, [11:8] ``COSETS`` (one bit per coset). A write stores
+       ``{TWIDDLE_HIGH, TWIDDLE_LOW}`` at ``ENTRY`` of each selected coset's
+       table.
+   * - 0x020
+     - ``SENSOR_REQUEST``
+     - rw
+     - 0
+     - [1:0] ``SELECT`` (0 temperature, 1 core supply, 2 sensor supply VDDA,
+       3 reserved). A write starts a conversion; a read returns the last
+       ``SELECT``.
+   * - 0x024
+     - ``SENSOR_RESULT``
+     - ro
+     - 0
+     - [11:0] ``CODE``, [16] ``VALID``, [21:20] ``SELECT`` of the result.
+       ``VALID`` clears when the next conversion starts.
+   * - 0x0FC
+     - ``ID``
+     - ro
+     - 0x4146_0001
+     - tile identifier
+
+Twiddle tables. Each partition has its own table of 55 entries (0 to 54) of
+64 bits in the internal basis; the specification gives their values for
+each coset, and entries 55 to 63 are unused but writable. A table write is
+allowed only while the tile is disabled and idle, so it never meets an FFT
+reading the table. Entries keep their values through both resets and are
+unknown after power-up, so software loads all 55 entries of every coset
+before the first row.
+
+Sensor. ``SENSOR_REQUEST`` starts one conversion of the selected quantity.
+``STATUS.SENSOR_BUSY`` is high from the write until the result is in
+``SENSOR_RESULT`` with ``VALID`` set, at most 32 ``pclk`` cycles later.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - twiddle write while the FFT reads the table
+     - cannot happen: the write needs a disabled, idle tile, else ``pslverr``
+   * - ``CTRL.ENABLE`` cleared with rows in flight
+     - the row being received is completed, every accepted row is encoded
+       and drained, then the tile is idle
+   * - ``CTRL.ENABLE`` set while rows drain
+     - new rows are accepted at once
+   * - APB write that needs the core during a core reset
+     - ``pslverr``; the core is unchanged
+   * - APB read during a core reset
+     - completes normally; ``STATUS.CORE_RESET`` reads 1
+   * - sensor request during a conversion
+     - ``pslverr``; the running conversion is unaffected
+   * - ``out_tready`` low during a drain
+     - the drain stalls, no symbol is lost or repeated, and the next row's
+       load waits for the drain to end
+   * - ``in_tlast`` early, late or missing
+     - see Framing
+   * - ``ERROR`` clear and a new error in the same cycle
+     - the new error wins: its bit stays set
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``scan_en``
+     - in
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1 in test modes: resets come straight from ``rst_n`` and
+       ``presetn``, bypassing their synchronizers; 0 in functional mode
+   * - ``scan_in[20:0]``
+     - in
+     - chain inputs
+   * - ``scan_out[20:0]``
+     - out
+     - chain outputs; tied low until the chains are stitched
+
+Chains 0 to 3 are the top's core chains, chain 4 is the APB chain, and chains
+``5 + 4c`` to ``8 + 4c`` run through partition ``c``.
+
+Partition ports
+---------------
+
+``afft_coset`` is placed four times. Every functional port is registered on
+both sides of the boundary. ``clk``, ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` are not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, from the top's reset tree
+   * - ``bc_valid``
+     - in
+     - broadcast beat valid
+   * - ``bc_first``
+     - in
+     - beat 0 of a row
+   * - ``bc_data[255:0]``
+     - in
+     - four subspace-basis coefficients, ``bc_data[64k+63:64k]`` is
+       coefficient ``4w+k`` of beat ``w``
+   * - ``cfg_valid``
+     - in
+     - twiddle table write strobe
+   * - ``cfg_addr[5:0]``
+     - in
+     - table entry
+   * - ``cfg_data[63:0]``
+     - in
+     - table value, internal basis
+   * - ``res_valid``
+     - out
+     - result beat valid
+   * - ``res_last``
+     - out
+     - beat 511 of the coset's share of a codeword
+   * - ``res_data[127:0]``
+     - out
+     - ``res_data[63:0]`` is symbol ``2p``, ``res_data[127:64]`` symbol
+       ``2p+1``, external basis
+   * - ``res_credit``
+     - in
+     - one pulse returns one credit
+   * - ``coset_idle``
+     - out
+     - no row in the partition
+   * - ``coset_error``
+     - out
+     - one-cycle pulse: a broadcast beat arrived while the partition was busy
+       or a row had the wrong beat count
+   * - ``scan_en``, ``test_mode``
+     - in
+     - as at the tile
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - the partition's four chains
+
+Broadcast. A row arrives as 256 beats with ``bc_first`` on beat 0, normally
+on consecutive cycles. The partition takes it only while idle; it then runs
+the FFT and drains the result.
+
+Result flow control. The partition starts with ``CREDITS`` credits (10), spends
+one for every result beat and gets one back for every ``res_credit`` pulse.
+The top returns a credit when it removes that beat from its output FIFO.

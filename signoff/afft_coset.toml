@@ -1,0 +1,37 @@
+include = "signoff/afft_coset.limits.toml"
+design = "designs/afft_coset.json"
+patience = 4
+
+[files]
+synth = "build/afft_coset/synth/1_synth.v"
+odb = "build/afft_coset/final.odb"
+gds = "build/afft_coset/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afft_coset.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afft_coset.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Partition budgets: every functional port is registered on both sides, so each side gets part of the period
+[[timing.port]]
+name = ["bc_*", "cfg_*", "res_*", "coset_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched on the placed database; the RTL ties scan_out low"

@@ -1,0 +1,46 @@
+include = "signoff/afft_tile.limits.toml"
+design = "designs/afft_tile.json"
+patience = 8
+
+[files]
+synth = "build/afft_tile/synth/1_synth.v"
+odb = "build/afft_tile/final.odb"
+gds = "build/afft_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/afft_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/afft_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "afft_coset"
+lef = "build/afft_coset/views/afft_coset.lef"
+gds = "build/afft_coset/final.gds"
+lib = { slow = "build/afft_coset/views/afft_coset_slow.lib", fast = "build/afft_coset/views/afft_coset_fast.lib", typical = "build/afft_coset/views/afft_coset_typical.lib" }
+
+[[macro]]
+name = "thermal_voltage_sensor"
+lef = "views/thermal_voltage_sensor.lef"
+lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
+model = ["models/thermal_voltage_sensor_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched on the placed database; the RTL ties scan_out low"
