@@ -30,6 +30,19 @@ modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
+# Every other port: scan chain ends and the reset, with the drivers and loads of all ports
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes rst_n already synchronized, so test_mode has no reset bypass to steer; the port keeps the tile and partition test interfaces alike"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -39,6 +39,14 @@ lef = "views/thermal_voltage_sensor.lef"
 lib = { slow = "views/thermal_voltage_sensor_ss.lib", typical = "views/thermal_voltage_sensor_tt.lib", fast = "views/thermal_voltage_sensor_ff.lib" }
 model = ["models/thermal_voltage_sensor_model.sv"]
 
+# Every other port: scan chain ends and test controls, with the drivers and loads of all ports
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
