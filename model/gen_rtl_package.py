@@ -10,11 +10,19 @@ PACKAGE = ROOT / "rtl" / "afft_field_pkg.sv"
 
 
 def table(name, width, values, comment):
-    lines = [f"  // {comment}", f"  localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{"]
+    # One flat packed vector with entry i at bits width*i and up, because
+    # Icarus rejects unpacked and multidimensional parameters. The
+    # concatenation therefore lists the last entry first.
+    count = len(values)
+    lines = [
+        f"  // {comment}",
+        f"  // Entry i is {name}[{width} * i +: {width}].",
+        f"  localparam logic [{count} * {width} - 1:0] {name} = {{",
+    ]
     digits = width // 4
-    for index, value in enumerate(values):
-        separator = "," if index < len(values) - 1 else " "
-        lines.append(f"    {width}'h{value:0{digits}x}{separator}  // {index}")
+    for index in reversed(range(count)):
+        separator = "," if index > 0 else " "
+        lines.append(f"    {width}'h{values[index]:0{digits}x}{separator}  // {index}")
     lines.append("  };")
     return lines
 

@@ -12,7 +12,7 @@ module afft_basis_change #(
     logic [63:0] selected;
 
     for (genvar column = 0; column < 64; column++) begin : g_column
-      localparam logic [63:0] IMAGE = TO_EXTERNAL ? INTERNAL_TO_EXTERNAL[column] : EXTERNAL_TO_INTERNAL[column];
+      localparam logic [63:0] IMAGE = TO_EXTERNAL ? INTERNAL_TO_EXTERNAL[64 * column +: 64] : EXTERNAL_TO_INTERNAL[64 * column +: 64];
 
       assign selected[column] = value_in[column] & IMAGE[row];
     end

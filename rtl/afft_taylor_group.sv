@@ -42,7 +42,7 @@ module afft_taylor_group
     localparam logic [3:0] LIVE = 4'b1111 << output_word;
 
     for (genvar output_lane = 0; output_lane < 4; output_lane++) begin : g_output_lane
-      localparam logic [15:0] ROW = TAYLOR_GROUP[4 * output_word + output_lane];
+      localparam logic [15:0] ROW = TAYLOR_GROUP[16 * (4 * output_word + output_lane) +: 16];
       logic [63:0] share [4];
 
       for (genvar input_lane = 0; input_lane < 4; input_lane++) begin : g_input_lane

@@ -97,6 +97,8 @@ def check_package(path, network):
     for radix, digits in re.findall(r"'([hHbBdD])([0-9a-fA-F_]+)", body):
         base = {"h": 16, "b": 2, "d": 10}[radix.lower()]
         values.append(int(digits.replace("_", ""), base))
+    # The package concatenation lists entry 15 first
+    values.reverse()
     if values != network:
         raise SystemExit(f"TAYLOR_GROUP in {path} differs from the reference")
 
