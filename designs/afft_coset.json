@@ -56,7 +56,10 @@
     "instance": "dut.u_coset3",
     "seconds": 1,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=reload +seed=3",
+      "+test=core_reset +seed=6"
     ]
   },
   "spec": "doc/specification.rst",
