@@ -20,31 +20,59 @@ module afft_stream_out #(
   output logic         empty
 );
 
-  // OUTPUT HANDSHAKE
-  logic       out_valid_q;
-  logic       taken;
-  logic       load;
+  // OUTPUT STAGE CONTROL
+  // A spare register behind the port register lets the FIFOs pop on
+  // registered state alone. out_tready only decides whether the port
+  // register advances and stays a few gates from the clock gates and flags,
+  // because its port budget leaves under half a cycle inside the tile.
+  logic       port_valid_q;   // out_tdata holds a beat
+  logic       spare_free_q;   // no second beat waits behind it
+  logic       spare_valid_q;  // data select copy of ~spare_free_q
+  logic       spare_last_q;
+  logic       pop;
+  logic       pending;
+  logic       advance;
+  logic       port_load;
+  logic       spare_load;
   logic [3:0] head_valid;
   logic [3:0] head_last;
   logic [3:0] coset_empty;
 
-  assign out_tvalid = port_enable & out_valid_q;
-  assign taken = out_tvalid & out_tready;
-  assign load = (&head_valid) & (~out_valid_q | taken);
+  assign pop = (&head_valid) & spare_free_q;
+  assign pending = ~spare_free_q | pop;
+  assign advance = ~port_valid_q | (out_tready & port_enable);
+  assign port_load = advance & pending;
+  assign spare_load = ~advance & pop;
 
+  assign out_tvalid = port_enable & port_valid_q;
+
+  // The spare flag is held twice, inverted for the pop and the flags, and
+  // true for the 513 data selects, so that the pop never waits for the
+  // buffer tree of the selects. Being complements, the copies never merge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
+      spare_free_q <= 1'b1;
+      spare_valid_q <= 1'b0;
       out_tlast <= 1'b0;
     end else begin
-      out_valid_q <= load | (out_valid_q & ~taken);
-      if (load) begin
-        out_tlast <= head_last[0];
+      port_valid_q <= pending | ~advance;
+      spare_free_q <= ~pending | advance;
+      spare_valid_q <= pending & ~advance;
+      if (port_load) begin
+        out_tlast <= spare_valid_q ? spare_last_q : head_last[0];
       end
     end
   end
 
-  assign empty = (&coset_empty) & ~out_valid_q;
+  // Last flag of the spare beat
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_last_q <= head_last[0];
+    end
+  end
+
+  assign empty = (&coset_empty) & ~port_valid_q & spare_free_q;
 
   // COSET LANES
   for (genvar c = 0; c < 4; c++) begin : g_coset
@@ -57,12 +85,15 @@ module afft_stream_out #(
     logic [CREDITS-1:0] entry_valid;
     logic [CREDITS-1:0] entry_valid_next;
     logic               head_valid_q;
+    logic               more_waiting;  // an entry besides the head holds a beat
     logic [CREDITS-1:0] entry_last;
     logic [127:0]       entry_data [CREDITS];
     logic [127:0]       head_data;
     logic               credit_q;
-    logic               out_clk;
-    logic [127:0]       out_data_q;
+    logic               spare_clk;
+    logic [127:0]       spare_data_q;
+    logic               port_clk;
+    logic [127:0]       port_data_q;
 
     // Arrival register
     afft_clock_gate u_arrive_gate (
@@ -87,9 +118,11 @@ module afft_stream_out #(
     end
 
     // FIFO pointers and occupancy
-    // The head is valid whenever any entry is, so that flag is kept in its
-    // own flop to shorten the path from out_tready to the load.
-    assign entry_valid_next = (entry_valid & ~(load ? read_select : '0)) | (arrive_valid ? write_select : '0);
+    // The head is valid whenever any entry is. That flag has its own flop,
+    // and its next value is chosen by the pop last, so the pop stays short
+    // on both sides.
+    assign entry_valid_next = (entry_valid & ~(pop ? read_select : '0)) | (arrive_valid ? write_select : '0);
+    assign more_waiting = |(entry_valid & ~read_select);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -101,11 +134,11 @@ module afft_stream_out #(
         if (arrive_valid) begin
           write_select <= {write_select[CREDITS-2:0], write_select[CREDITS-1]};
         end
-        if (load) begin
+        if (pop) begin
           read_select <= {read_select[CREDITS-2:0], read_select[CREDITS-1]};
         end
         entry_valid <= entry_valid_next;
-        head_valid_q <= |entry_valid_next;
+        head_valid_q <= arrive_valid | (pop ? more_waiting : head_valid_q);
       end
     end
 
@@ -148,30 +181,44 @@ module afft_stream_out #(
       if (!rst_n) begin
         credit_q <= 1'b0;
       end else begin
-        credit_q <= load;
+        credit_q <= pop;
       end
     end
 
     assign res_credit[c] = credit_q;
 
+    // Spare register
+    afft_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data_q <= head_data;
+    end
+
     // Output register
     // Cleared in reset so that the tile port never shows unknown data.
     afft_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (load | ~rst_n),
+      .enable      (port_load | ~rst_n),
       .test_enable (scan_en),
-      .gated_clk   (out_clk)
+      .gated_clk   (port_clk)
     );
 
-    always_ff @(posedge out_clk) begin
+    always_ff @(posedge port_clk) begin
       if (!rst_n) begin
-        out_data_q <= '0;
+        port_data_q <= '0;
+      end else if (spare_valid_q) begin
+        port_data_q <= spare_data_q;
       end else begin
-        out_data_q <= head_data;
+        port_data_q <= head_data;
       end
     end
 
-    assign out_tdata[128*c +: 128] = out_data_q;
+    assign out_tdata[128*c +: 128] = port_data_q;
 
     // Credits bound the FIFO, so a beat never arrives at a full entry.
     a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
@@ -182,6 +229,10 @@ module afft_stream_out #(
 
   // ASSERTIONS
   a_aligned_last: assert property (@(posedge clk) disable iff (!rst_n)
-    !load || (&head_last) || !(|head_last));
+    !pop || (&head_last) || !(|head_last));
+  a_spare_behind_port: assert property (@(posedge clk) disable iff (!rst_n)
+    spare_free_q || port_valid_q);
+  a_spare_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    spare_valid_q == !spare_free_q);
 
 endmodule

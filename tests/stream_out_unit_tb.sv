@@ -4,7 +4,7 @@
 module stream_out_unit_tb;
 
   localparam int CREDITS = 10;
-  localparam int BEATS = 1024;        // two codewords per coset
+  localparam int BEATS = 2048;        // four codewords per coset
   localparam int RESULT_DELAY = 2;    // partition output register and wire
   localparam int CREDIT_DELAY = 3;    // partition input register and drain decision
 
@@ -77,6 +77,7 @@ module stream_out_unit_tb;
   int  credits [4] = '{CREDITS, CREDITS, CREDITS, CREDITS};
   int  sent [4] = '{0, 0, 0, 0};
   int  send_percent = 0;
+  int  send_limit = BEATS;
   bit  result_line [4][RESULT_DELAY];
   bit  credit_line [4][CREDIT_DELAY];
   int  result_beat [4][RESULT_DELAY];
@@ -103,7 +104,7 @@ module stream_out_unit_tb;
         result_beat[c][d] = result_beat[c][d-1];
       end
       result_line[c][0] = 1'b0;
-      if (rst_n && credits[c] > 0 && sent[c] < BEATS && ($urandom_range(99) < send_percent)) begin
+      if (rst_n && credits[c] > 0 && sent[c] < send_limit && ($urandom_range(99) < send_percent)) begin
         result_line[c][0] = 1'b1;
         result_beat[c][0] = sent[c];
         sent[c]++;
@@ -113,12 +114,18 @@ module stream_out_unit_tb;
   end
 
   // OUTPUT CONSUMER
+  // Ready patterns: random, alternate cycles, or low on the first cycle of
+  // every beat shown, so that each beat is held once.
+  typedef enum {READY_RANDOM, READY_TOGGLE, READY_SECOND_CYCLE} ready_mode_t;
+
+  ready_mode_t  ready_mode = READY_RANDOM;
   int           ready_percent = 100;
   int           received = 0;
   int           data_errors = 0;
   int           hold_errors = 0;
   int           first_beat_cycle = 0;
   int           last_beat_cycle = 0;
+  int           phase_start = 0;
   int           cycle = 0;
   bit           held = 1'b0;
   logic [511:0] held_data;
@@ -126,7 +133,11 @@ module stream_out_unit_tb;
 
   always @(negedge clk) begin
     cycle++;
-    out_tready = ($urandom_range(99) < ready_percent);
+    case (ready_mode)
+      READY_TOGGLE:       out_tready = ~out_tready;
+      READY_SECOND_CYCLE: out_tready = held;
+      default:            out_tready = ($urandom_range(99) < ready_percent);
+    endcase
     if (held && reset_port_n && !(out_tvalid && out_tdata == held_data && out_tlast == held_last)) begin
       hold_errors++;
     end
@@ -175,7 +186,24 @@ module stream_out_unit_tb;
     end
     check(last_beat_cycle - first_beat_cycle == 511, "512 beats in 512 cycles with out_tready high");
 
+    // out_tready toggling every cycle
+    ready_mode = READY_TOGGLE;
+    phase_start = last_beat_cycle;
+    while (received < 1024) begin
+      @(negedge clk);
+    end
+    check(last_beat_cycle - phase_start <= 1025, "one beat every second cycle with out_tready toggling");
+
+    // out_tready low on the cycle each beat appears
+    ready_mode = READY_SECOND_CYCLE;
+    phase_start = last_beat_cycle;
+    while (received < 1536) begin
+      @(negedge clk);
+    end
+    check(last_beat_cycle - phase_start <= 1025, "one beat every second cycle with each beat stalled once");
+
     // Random stalls on both sides
+    ready_mode = READY_RANDOM;
     ready_percent = 40;
     send_percent = 70;
     while (received < BEATS) begin
@@ -188,10 +216,36 @@ module stream_out_unit_tb;
     check(credits[0] == CREDITS && credits[1] == CREDITS && credits[2] == CREDITS && credits[3] == CREDITS, "every credit returned");
     check(empty, "empty after the drain");
 
+    // Beats held only in the output stage
+    sent = '{0, 0, 0, 0};
+    received = 0;
+    ready_percent = 0;
+    send_percent = 100;
+    send_limit = 1;
+    repeat (20) @(negedge clk);
+    check(out_tvalid && !empty, "first beat shown at the port and counted in empty");
+    check(credits[0] == CREDITS && credits[3] == CREDITS, "credit returned when the first beat leaves the FIFO");
+    send_limit = 2;
+    repeat (20) @(negedge clk);
+    check(!empty && credits[1] == CREDITS && credits[2] == CREDITS, "second beat held behind the port with its credit returned");
+    send_limit = BEATS;
+    repeat (40) @(negedge clk);
+    check(sent[0] == CREDITS + 2 && sent[3] == CREDITS + 2 && credits[0] == 0 && credits[3] == 0, "FIFO full behind the two held beats");
+    ready_percent = 100;
+    send_limit = 100;
+    while (received < 100) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    check(empty && !out_tvalid, "empty once the output stage is drained");
+    check(data_errors == 0 && hold_errors == 0 && credit_errors == 0, "no beat lost, repeated or changed while held");
+    check(credits[0] == CREDITS && credits[1] == CREDITS && credits[2] == CREDITS && credits[3] == CREDITS, "every credit returned after the held beats");
+
     // Reset with the FIFOs part full
     sent = '{0, 0, 0, 0};
     received = 0;
     ready_percent = 0;
+    send_limit = BEATS;
     repeat (40) @(negedge clk);
     check(!empty, "FIFOs hold beats while out_tready is low");
     reset_port_n = 1'b0;
