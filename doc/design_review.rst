@@ -200,3 +200,16 @@ script that covers the row once it exists, and says "planned" before that.
        anywhere from the input buffer to the output FIFO.
      - Twiddle reload and enable run.
      - ``+test=reload``
+   * - R3-1
+     - Trial synthesis gave the partition 35,829 cells against the 26,000
+       planned. At the starting outline of 149.952 x 97.2 um they place at
+       48.0% of the rows before the clock tree and hold repair, which add
+       8 to 12% of cell area, so 48% final cannot hold.
+     - medium
+     - The outline grows to 156.096 x 101.52 um, which places the partition
+       at 43.3%. The die follows from the outline, the strip, the spine and
+       the channel and grows to 372.288 x 305.04 um (1.22:1), with the
+       spine, lanes and channel kept and the sensor centred again.
+     - CI floorplan check: partition utilization 40 to 46% at placement,
+       channel at most 12 um, lanes of at least 12 um beside the keep-out.
+     - ``make check-floorplan``

@@ -41,6 +41,19 @@ define run_stage
 	@grep -E "^(FLOORPLAN|PDN|PLACE|SCAN|STAGE)" $(BUILD_ROOT)/$(1)/$(2).log
 endef
 
+# place_timing LEVEL, environment: worst slack of the placed level in each
+# mode, each from its own SDC as written and in a session of its own, added to
+# the stage's log and to place_timing.txt
+define place_timing
+	@rm -f $(BUILD_ROOT)/$(1)/place_timing.txt
+	@for mode in func shift; do \
+		env LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $(2) MODE=$$mode SDC=constraints/$(1).$$mode.sdc \
+			$(OPENROAD) -threads $(THREADS) -no_init -exit $(TCL)/place_timing.tcl >> $(BUILD_ROOT)/$(1)/place.log 2>&1 \
+			|| { tail -20 $(BUILD_ROOT)/$(1)/place.log; exit 1; }; \
+	done
+	@cat $(BUILD_ROOT)/$(1)/place_timing.txt
+endef
+
 COSET_ENV = NETLIST=$(COSET_NETLIST) SDC=constraints/afft_coset.func.sdc
 TILE_ENV = NETLIST=$(TILE_NETLIST) SDC=constraints/afft_tile.func.sdc \
 	PARTITION_VIEWS=$(PARTITION_VIEWS) SENSOR_VIEWS=$(SENSOR_VIEWS)
@@ -61,19 +74,22 @@ $(COSET)/pdn.stamp: $(COMMON_TCL) $(TCL)/coset_pdn.tcl $(COSET)/floorplan.stamp 
 $(COSET)/pdn.odb: $(COSET)/pdn.stamp $(COSET)/floorplan.odb
 	$(call run_stage,afft_coset,pdn,coset_pdn.tcl,$(COSET_ENV))
 
-$(COSET)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/scan_stitch.tcl constraints/afft_coset.func.sdc \
-		$(COSET)/pdn.stamp FORCE
+$(COSET)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TCL)/scan_stitch.tcl \
+		constraints/afft_coset.func.sdc constraints/afft_coset.shift.sdc $(COSET)/pdn.stamp FORCE
 	$(hash_inputs)
 $(COSET)/place.odb: $(COSET)/place.stamp $(COSET)/pdn.odb
 	$(call run_stage,afft_coset,place,place.tcl,$(COSET_ENV) SDC_FREE_TEST=1)
+	$(call place_timing,afft_coset,$(COSET_ENV))
 
 # The views come from the placed partition until it is routed. Each corner is
-# written in a session of its own.
+# written in a session of its own. The typical view serves power analysis at
+# the tile.
 $(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(COSET)/place.stamp FORCE
 	$(hash_inputs)
 $(PARTITION_VIEWS)/afft_coset.lef: $(COSET)/abstract.stamp $(COSET)/place.odb
 	$(call run_stage,afft_coset,abstract_slow,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=slow SDC_OMIT_DRIVERS=1)
 	$(call run_stage,afft_coset,abstract_fast,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=fast SDC_OMIT_DRIVERS=1)
+	$(call run_stage,afft_coset,abstract_typical,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=typical SDC_OMIT_DRIVERS=1)
 
 # TILE
 floorplan-afft_tile: $(TILE)/floorplan.odb
@@ -94,11 +110,12 @@ $(TILE)/pdn.stamp: $(COMMON_TCL) $(TCL)/tile_pdn.tcl $(TILE)/floorplan.stamp FOR
 $(TILE)/pdn.odb: $(TILE)/pdn.stamp $(TILE)/floorplan.odb
 	$(call run_stage,afft_tile,pdn,tile_pdn.tcl,$(TILE_ENV))
 
-$(TILE)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/scan_stitch.tcl constraints/afft_tile.func.sdc \
-		$(TILE)/pdn.stamp FORCE
+$(TILE)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TCL)/scan_stitch.tcl \
+		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/pdn.stamp FORCE
 	$(hash_inputs)
 $(TILE)/place.odb: $(TILE)/place.stamp $(TILE)/pdn.odb
 	$(call run_stage,afft_tile,place,place.tcl,$(TILE_ENV) SDC_FREE_TEST=1)
+	$(call place_timing,afft_tile,$(TILE_ENV))
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: check-floorplan-afft_coset check-floorplan-afft_tile

@@ -42,7 +42,9 @@ switch $level {
   afft_coset {
     set top_layer M6
     set chain_plan {clk {0 1 2 3}}
-    set utilization_band {40.0 48.0}
+    # Placement before the clock tree and hold repair, which add 8 to 12% of
+    # cell area on the way to 48% final
+    set utilization_band {40.0 46.0}
   }
   afft_tile {
     set top_layer M7
@@ -111,8 +113,11 @@ check pins_on_track [expr {[llength $off_track] == 0}] \
 # LEVEL TARGETS
 if {$level eq "afft_coset"} {
 
-  # Outline: mirrored copies at the tile need a width on the 0.192 um pitch
-  check outline_on_grid [on_grid [$die dx] $grid] "width [um [$die dx]] um on the 0.192 um pitch"
+  # Outline: mirrored copies at the tile need a width on the 0.192 um pitch,
+  # and macros flush with the north edge a height of whole 2.16 um steps
+  set height_step [expr {round(2.16 * $dbu)}]
+  check outline_on_grid [expr {[on_grid [$die dx] $grid] && [on_grid [$die dy] $height_step]}] \
+    "[um [$die dx]] x [um [$die dy]] um, width on the 0.192 um pitch, height on 2.16 um"
 
   # Every port on the east edge within 40 um of the south edge
   set misplaced {}
@@ -238,6 +243,26 @@ if {$level eq "afft_tile"} {
     }
   }
   check keep_out_cells [expr {[llength $intruders] == 0}] "[llength $intruders] cells in the keep-out [lrange $intruders 0 4]"
+
+  # Spine lanes of at least 12 um beside the keep-out, which lies above the
+  # south copies' 40 um pin band, so a lane carries only the north copy's nets
+  set west_edge [$die xMin]
+  set east_edge [$die xMax]
+  set south_bottom [$die yMax]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMin] == [$die xMin]} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+  }
+  set west_lane [expr {$keep_left - $west_edge}]
+  set east_lane [expr {$east_edge - $keep_right}]
+  set band_top [expr {$south_bottom + 40 * $dbu}]
+  check spine_lanes [expr {min($west_lane, $east_lane) >= 12 * $dbu && $keep_bottom >= $band_top}] \
+    "lanes [um $west_lane] and [um $east_lane] um, at least 12 um, keep-out from y [um $keep_bottom] above the pin band to [um $band_top]"
 
   # Routing blockage on M1 to M7 over body and halo, open only in the corridor
   # south of the signal pins

@@ -4,7 +4,9 @@ export PLATFORM = asap7
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 
 # SOURCES
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The list holds the files of the partition's own hierarchy and is written by
+# the sources step in flow/synth.mk.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(file < $(PROJECT_ROOT)/build/afft_coset/sources.f))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/afft_coset.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
@@ -25,9 +27,3 @@ export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
-
-# CORNERS FOR THE LATER STAGES
-# The register file views are typical only and serve both corners.
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,12 +1,3 @@
-# PARTITION INSTANCES
-# The partitions are black boxes. Their parameter values would be written
-# into the netlist, which the timing and layout tools can't read.
-set partitions [tee -q -s result.string dump t:afft_coset]
-set names [regexp -all -inline -line {^\s*parameter\s+(?:signed\s+|real\s+)?\\(\S+)} $partitions]
-foreach {line name} $names {
-  setparam -unset $name t:afft_coset
-}
-
 # BROADCAST LANES
 # Each side of the spine has its own valid and first registers. Synthesis
 # would merge the equal pairs into one flop that drives both lanes.

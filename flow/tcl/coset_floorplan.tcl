@@ -13,9 +13,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The height is a multiple of 2.16 um, whole rows of 0.27 um and M4 tracks of
 # 0.048 um, so macros flush with the north edge still have their pins on track.
 # Rows stop a row short of the north and south edges, which leaves the
-# outermost rails room for their vias to the straps.
-set width [expr {[info exists ::env(COSET_WIDTH)] ? $::env(COSET_WIDTH) : 150.0}]
-set height [expr {[info exists ::env(COSET_HEIGHT)] ? $::env(COSET_HEIGHT) : 98.0}]
+# outermost rails room for their vias to the straps. The outline places the
+# synthesized partition at about 43%, which the clock tree and hold repair
+# raise to about 48%.
+set width [expr {[info exists ::env(COSET_WIDTH)] ? $::env(COSET_WIDTH) : 156.096}]
+set height [expr {[info exists ::env(COSET_HEIGHT)] ? $::env(COSET_HEIGHT) : 101.52}]
 set width [expr {round($width / 0.192) * 0.192}]
 set height [expr {round($height / 2.16) * 2.16}]
 set row_inset 0.27

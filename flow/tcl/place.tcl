@@ -22,11 +22,11 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
+# The SDC leaves scan_en and test_mode free here, so that repair sees the shift
+# paths too. That also times false paths through the test-mode reset bypass,
+# so the slack below is not the functional figure. Each mode is timed from its
+# own SDC in a session of its own after this one (place_timing.tcl).
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -scenes fast
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 set slow_slack [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3]
 puts [format "PLACE cell area %.1f um2 (taps included), row area %.1f um2, utilization %.1f%%" \
   $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
-puts "PLACE worst setup slack at the slow corner $slow_slack ps"
+puts "PLACE worst setup slack at the slow corner, test ports free: $slow_slack ps"
 
 write_db $build_dir/place.odb
 

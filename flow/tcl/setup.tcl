@@ -6,17 +6,17 @@ set build_dir $::env(BUILD_DIR)
 # CORNERS
 # A session that writes a timing view loads one corner only.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
-set corner_tag [dict create slow SS fast FF]
+set corner_tag [dict create slow SS fast FF typical TT]
 
 # MACRO VIEWS
-# The SRAM views are typical only, so the same file serves both corners.
+# The SRAM views are typical only, so the same file serves every corner.
 switch $level {
   afft_coset {
     set memories [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
     set macro_lefs [list \
       $platform_dir/lef/fakeregfile_128x64.lef \
       $platform_dir/lef/fakeregfile_64x64.lef]
-    set macro_libs [dict create slow $memories fast $memories]
+    set macro_libs [dict create slow $memories fast $memories typical $memories]
   }
   afft_tile {
     set macro_lefs [list \
@@ -24,7 +24,7 @@ switch $level {
       $::env(SENSOR_VIEWS)/thermal_voltage_sensor.lef \
       $::env(PARTITION_VIEWS)/afft_coset.lef]
     set macro_libs [dict create]
-    foreach corner {slow fast} tag {ss ff} {
+    foreach corner {slow fast typical} tag {ss ff tt} {
       dict set macro_libs $corner [list \
         $platform_dir/lib/NLDM/fakeram7_256x256.lib \
         $::env(SENSOR_VIEWS)/thermal_voltage_sensor_$tag.lib \

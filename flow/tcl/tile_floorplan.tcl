@@ -13,19 +13,29 @@ proc snap {value pitch} {
 }
 
 # OUTLINE
-# Partition origins lie on the 0.192 um pitch shared by M4 and M6, so every
-# copy's pins are on the tile's tracks. The north copies are flush with the
-# north edge, which puts the die height within 0.1 um of the planned 298 um.
+# The die follows from the partition outline and the widths of the strip, the
+# spine and the channel. The spine holds the sensor's keep-out and a routing
+# lane either side of it. Partition origins lie on the 0.192 um pitch shared by
+# M4 and M6, so every copy's pins are on the tile's tracks: the spine is
+# widened to that pitch, the south copies sit on the first grid point above
+# the strip, and the north copies on the last grid point that keeps the
+# channel within its limit, flush with the north edge.
 set grid 0.192
-set die_width 360.0
-set planned_height 298.0
+set strip_height 90.0
+set lane_width 12.0
 set channel_limit 12.0
+set sensor_halo 6.0
 set partition [$db findMaster afft_coset]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
-set north_y [snap [expr {$planned_height - $partition_height}] $grid]
+set sensor_master [$db findMaster thermal_voltage_sensor]
+set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
+set sensor_height [expr {[$sensor_master getHeight] / double($dbu)}]
+set spine_width [expr {ceil(($sensor_width + 2 * $sensor_halo + 2 * $lane_width) / $grid - 1e-6) * $grid}]
+set die_width [expr {2 * $partition_width + $spine_width}]
+set south_y [expr {ceil($strip_height / $grid - 1e-6) * $grid}]
+set north_y [expr {floor(($south_y + $partition_height + $channel_limit) / $grid + 1e-6) * $grid}]
 set die_height [expr {$north_y + $partition_height}]
-set south_y [expr {ceil(($north_y - $partition_height - $channel_limit) / $grid - 1e-6) * $grid}]
 set east_x [expr {$die_width - $partition_width}]
 if {abs($east_x / $grid - round($east_x / $grid)) > 1e-6} {
   error "partition width $partition_width leaves the east copies off the grid"
@@ -62,17 +72,22 @@ set channel_bottom [expr {$south_y + $partition_height}]
 set channel [expr {$north_y - $channel_bottom}]
 
 # SENSOR
-# Centred on the die, with a 6 um keep-out that holds no cells and, apart from
-# the corridor south of the pin row, no signal routing on M1 to M7.
+# Centred on the die, on the spine's axis, with a keep-out that holds no cells
+# and, apart from the corridor south of the pin row, no signal routing on M1
+# to M7. The keep-out must clear the south copies' pin band, so that a lane
+# beside it carries only the north copy's nets.
 set sensor [lindex [get_cells -hierarchical -filter "ref_name == thermal_voltage_sensor"] 0]
 set sensor [$block findInst [get_full_name $sensor]]
-set sensor_width [expr {[[$sensor getMaster] getWidth] / double($dbu)}]
-set sensor_height [expr {[[$sensor getMaster] getHeight] / double($dbu)}]
 set sensor_x [snap [expr {($die_width - $sensor_width) / 2}] $grid]
 set sensor_y [snap [expr {($die_height - $sensor_height) / 2}] $grid]
 place_inst -name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -status FIRM
-if {$sensor_x - 6 < $partition_width || $sensor_x + $sensor_width + 6 > $east_x} {
-  error "the sensor keep-out does not fit in the spine"
+set pin_band 40.0
+if {$sensor_x - $sensor_halo < $partition_width + $lane_width ||
+    $sensor_x + $sensor_width + $sensor_halo > $east_x - $lane_width} {
+  error "the sensor keep-out leaves a lane narrower than $lane_width um"
+}
+if {$sensor_y - $sensor_halo < $south_y + $pin_band} {
+  error "the sensor keep-out reaches the south copies' pin band"
 }
 
 # MEMORIES
@@ -146,8 +161,8 @@ proc cut_rows {x1 y1 x2 y2} {
   }
 }
 
-set keep_out [list [expr {$sensor_x - 6}] [expr {$sensor_y - 6}] \
-  [expr {$sensor_x + $sensor_width + 6}] [expr {$sensor_y + $sensor_height + 6}]]
+set keep_out [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
+  [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
 cut_rows 0 $channel_bottom $partition_width $north_y
 cut_rows $east_x $channel_bottom $die_width $north_y
 cut_rows {*}$keep_out
@@ -284,8 +299,10 @@ if {$placed != [llength [$block getBTerms]]} {
 # SCAN FLOPS
 source [file dirname [info script]]/scan_swap.tcl
 
-puts [format "FLOORPLAN die %.3f x %.3f um, partitions at y %.3f and %.3f, channel %.3f um" \
-  $die_width $die_height $south_y $north_y $channel]
+puts [format "FLOORPLAN die %.3f x %.3f um (%.3f:1), partitions %.3f x %.3f um at y %.3f and %.3f" \
+  $die_width $die_height [expr {$die_width / $die_height}] $partition_width $partition_height $south_y $north_y]
+puts [format "FLOORPLAN spine x %.3f to %.3f, lanes %.3f and %.3f um, channel %.3f um" \
+  $partition_width $east_x [expr {[lindex $keep_out 0] - $partition_width}] [expr {$east_x - [lindex $keep_out 2]}] $channel]
 puts [format "FLOORPLAN sensor at (%.3f, %.3f), corridor x %.3f to %.3f" \
   $sensor_x $sensor_y $corridor_left $corridor_right]
 

@@ -22,12 +22,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 
 # BUMPS
-# VDD and VSS bumps form a checkerboard of 24 um, so each rail's bumps are
-# 34 um apart and each carries about 4 mW at 3.5 W/mm2. The grid is centred on
-# the die with the sensor in the middle of one square, whose centre is the VDDA
-# bump. Each M9 strap pair runs under one bump column, VDD 3 um west of the
-# column and VSS 3 um east.
-set bump_pitch 24.0
+# VDD and VSS bumps form a checkerboard of 21.6 um, ten M5 strap pitches, so
+# each rail's bumps are 30.5 um apart and each feeds 933 um2, 3.3 mW at
+# 3.5 W/mm2. The grid is centred on the die, and its square about the centre
+# holds the VDDA bump over the sensor. Each M9 strap pair runs under one bump
+# column, VDD 3 um west of the column and VSS 3 um east.
+set bump_pitch 21.6
 set strap_offset 3.0
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
@@ -49,8 +49,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.864 -nets {VDD VSS}
+
+# The M8 mesh takes its phase from the sensor, so that a VDD track lies 9 um
+# above the body's south edge. With that track at 2.2 or 6 um, pdngen can't
+# repair the channel over the sensor (PDN-0179). 8 to 10 um pass.
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set sensor [$block findInst [lindex $sensors 0]]
+set sensor_box [$sensor getBBox]
+set sensor_x [expr {[$sensor_box xMin] / double($dbu)}]
+set sensor_y [expr {[$sensor_box yMin] / double($dbu)}]
 set mesh_pitch 12.0
-set mesh_offset 2.0
+set vdda_track 9.0
+set mesh_offset [expr {fmod($sensor_y + $vdda_track - $core_y, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch $mesh_pitch -offset $mesh_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch $bump_pitch \
   -offset [expr {$first_x - $strap_offset}] -nets {VDD VSS}
@@ -85,12 +95,6 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # mesh's tracks, VSS on VSS and VDDA where the mesh has VDD. The pattern starts
 # with VDDA, because pdngen drops a VSS strap on the body's lowest track and then
 # fails its channel repair.
-set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set sensor [$block findInst [lindex $sensors 0]]
-set sensor_box [$sensor getBBox]
-set sensor_x [expr {[$sensor_box xMin] / double($dbu)}]
-set sensor_y [expr {[$sensor_box yMin] / double($dbu)}]
-set vdda_track [expr {fmod(fmod($core_y + $mesh_offset - $sensor_y, $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
 define_pdn_grid -name sensor -macro -instances $sensors -grid_over_boundary -voltage_domains CORE \
   -halo {6 6 6 6}
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 4.4 -pitch $mesh_pitch -offset $vdda_track \
