@@ -3,6 +3,7 @@ import random
 import sys
 from pathlib import Path
 
+from afft_fft import COSETS, TABLE_ENTRIES
 from afft_model import encode, input_beats, output_beats, twiddle_tables
 from afft_taylor import COEFFICIENTS
 
@@ -11,6 +12,8 @@ CASES = ROOT / "tests" / "cases"
 TABLE_WORDS = 64
 SENSOR_CODES = (0x5A3, 0x2C1, 0x3E8, 0x000)
 RANDOM_SEEDS = (3, 4, 5, 6, 7)
+RANDOM_TABLE_SEED = 61
+RANDOM_TABLE_ROWS = (3, 4, 5)  # rows of rows.hex encoded with the random tables
 
 
 def test_rows():
@@ -23,6 +26,12 @@ def test_rows():
         generator = random.Random(seed)
         rows.append((f"random seed {seed}", [generator.getrandbits(64) for _ in range(COEFFICIENTS)]))
     return rows
+
+
+# Arbitrary tables reach table bits that the standard values never change
+def random_tables():
+    generator = random.Random(RANDOM_TABLE_SEED)
+    return [[generator.getrandbits(64) for _ in range(TABLE_ENTRIES)] for _ in range(COSETS)]
 
 
 def header(text):
@@ -48,12 +57,24 @@ def file_texts():
     vectors = [header("rows of rows.hex and codewords.hex"), f"ROWS {len(rows)}"]
     vectors += [f"{index} {description}" for index, (description, _) in enumerate(rows)]
 
+    tables = random_tables()
+    rows_used = ", ".join(str(index) for index in RANDOM_TABLE_ROWS)
+    random_twiddle = [header(f"random twiddle tables, seed {RANDOM_TABLE_SEED}, table c at lines 64c to 64c+63, internal basis")]
+    for table in tables:
+        random_twiddle += [f"{value:016x}" for value in table + [0] * (TABLE_WORDS - len(table))]
+
+    random_codewords = [header(f"out_tdata of beat p at line 512r+p for rows {rows_used} of rows.hex, with the tables of random_twiddle.hex")]
+    for index in RANDOM_TABLE_ROWS:
+        random_codewords += [f"{beat:0128x}" for beat in output_beats(encode(rows[index][1], tables))]
+
     return {
         "twiddle.hex": twiddle,
         "rows.hex": beats_in,
         "codewords.hex": beats_out,
         "sensor_codes.hex": sensor,
         "vectors.txt": vectors,
+        "random_twiddle.hex": random_twiddle,
+        "random_codewords.hex": random_codewords,
     }
 
 

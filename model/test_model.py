@@ -10,7 +10,7 @@ import afft_field as field
 import afft_taylor as taylor
 from afft_model import codeword_from_beats, encode, input_beats, output_beats, row_from_beats, twiddle_tables
 from gen_rtl_package import PACKAGE, package_text
-from gen_vectors import CASES, file_texts
+from gen_vectors import CASES, RANDOM_TABLE_ROWS, file_texts, random_tables, test_rows
 
 ROW_BUDGET = 3344
 CHECKS = []
@@ -224,6 +224,41 @@ def fft_against_direct(setup):
     if x_symbols[1024] != basis[10] or x_symbols[2048] != basis[11]:
         failures.append("coset offsets")
     return not failures, "4,096 points for f(x)=x, f(x)=1 and two random rows; f(x)=x gives v10 at 1024" + (f", failed {failures}" if failures else "")
+
+
+# RANDOM TWIDDLE TABLES
+
+def plain_fft(coefficients, table):
+    # Every butterfly of a stage in index order, with no banks, pipeline or schedule
+    values = list(coefficients)
+    for stage in reversed(range(fft.STAGES)):
+        for a in range(fft.POINTS):
+            if a >> stage & 1:
+                continue
+            b = a | 1 << stage
+            values[a] ^= field.multiply(fft.twiddle(table, stage, a), values[b])
+            values[b] ^= values[a]
+    return values
+
+
+@check
+def random_table_codewords(setup):
+    tables = random_tables()
+    rows = test_rows()
+    failures = []
+    for index in RANDOM_TABLE_ROWS:
+        row = rows[index][1]
+        converted = taylor.convert_reference([field.to_internal(value) for value in row])
+        if index == RANDOM_TABLE_ROWS[0] and plain_fft(converted, setup.tables[1]) != fft.run_coset(converted, setup.tables[1], setup.columns)[0]:
+            failures.append("plain FFT against the schedule, standard table")
+        expected = [field.to_external(value) for coset in range(fft.COSETS) for value in plain_fft(converted, tables[coset])]
+        codeword = encode(row, tables)
+        if codeword != expected:
+            failures.append(f"row {index}")
+        if any(ours == theirs for ours, theirs in zip(codeword, encode(row, setup.tables))):
+            failures.append(f"row {index} shares a symbol with its standard codeword")
+    detail = f"rows {RANDOM_TABLE_ROWS} with random tables, the hardware schedule against a plain FFT"
+    return not failures, detail + (f", failed {failures}" if failures else "")
 
 
 # WHOLE TILE AND GENERATED FILES

@@ -4,6 +4,8 @@ module afft_tile_tb;
 
   // SIZES AND LIMITS
   localparam int ROWS = 8;
+  localparam int RANDOM_TABLE_ROWS = 3;       // random_codewords.hex holds rows 3 to 5
+  localparam int RANDOM_TABLE_FIRST_ROW = 3;
   localparam int ROW_BEATS = 256;
   localparam int CODEWORD_BEATS = 512;
   localparam int TABLE_ENTRIES = 55;
@@ -94,6 +96,8 @@ module afft_tile_tb;
   logic [255:0] row_data [0:ROWS*ROW_BEATS-1];
   logic [511:0] codeword_data [0:ROWS*CODEWORD_BEATS-1];
   logic [11:0]  sensor_codes [0:3];
+  logic [63:0]  random_twiddle [0:4*64-1];
+  logic [511:0] random_codeword_data [0:RANDOM_TABLE_ROWS*CODEWORD_BEATS-1];
 
   // RUN CONFIGURATION
   string test = "workload";
@@ -159,9 +163,12 @@ module afft_tile_tb;
   int last_beat_tag = -1;
 
   // EXPECTED CODEWORDS
+  // Tables 0 to 3 are the standard tables of cosets 0 to 3, tables 4 to 7 the random ones.
+  typedef logic [3:0][2:0] table_map_t;
+
   typedef struct packed {
-    logic [3:0][1:0] coset;  // table that each partition holds
-    int              row;
+    table_map_t coset;  // table that each partition holds
+    int         row;
   } expected_t;
 
   expected_t expected_queue[$];
@@ -246,6 +253,8 @@ module afft_tile_tb;
     $readmemh("tests/cases/rows.hex", row_data);
     $readmemh("tests/cases/codewords.hex", codeword_data);
     $readmemh("tests/cases/sensor_codes.hex", sensor_codes);
+    $readmemh("tests/cases/random_twiddle.hex", random_twiddle);
+    $readmemh("tests/cases/random_codewords.hex", random_codeword_data);
 
     for (int c = 0; c < 4; c++) begin
       for (int e = 0; e < 64; e++) begin
@@ -258,10 +267,10 @@ module afft_tile_tb;
       "workload":    begin watchdog_ns = 60000.0;  minimum_codewords = 6; end
       "backpressure": begin watchdog_ns = 120000.0; minimum_codewords = 5; end
       "framing":     begin watchdog_ns = 80000.0;  minimum_codewords = 5; end
-      "reload":      begin watchdog_ns = 80000.0;  minimum_codewords = 6; end
+      "reload":      begin watchdog_ns = 100000.0; minimum_codewords = 9; end
       "registers":   begin watchdog_ns = 10000.0;  minimum_codewords = 0; end
       "sensor":      begin watchdog_ns = 20000.0;  minimum_codewords = 0; end
-      "core_reset":  begin watchdog_ns = 80000.0;  minimum_codewords = 2; end
+      "core_reset":  begin watchdog_ns = 80000.0;  minimum_codewords = 3; end
       "apb_reset":   begin watchdog_ns = 60000.0;  minimum_codewords = 4; end
       "reset_sweep": begin watchdog_ns = 90000.0;  minimum_codewords = 2; end
       default: fail($sformatf("unknown test %s", test));
@@ -349,6 +358,8 @@ module afft_tile_tb;
   task automatic core_port_checks();
     if (core_gate_closed && (in_tready !== 1'b0 || out_tvalid !== 1'b0))
       fail($sformatf("in_tready=%b out_tvalid=%b while the core reset must hold both low", in_tready, out_tvalid));
+    if (test_mode && !rst_n && (in_tready !== 1'b0 || out_tvalid !== 1'b0))
+      fail($sformatf("in_tready=%b out_tvalid=%b while rst_n is low in test mode", in_tready, out_tvalid));
     if (core_xchecks_on && $isunknown({in_tready, out_tvalid, out_tlast}))
       fail($sformatf("unknown control output: in_tready=%b out_tvalid=%b out_tlast=%b", in_tready, out_tvalid, out_tlast));
   endtask
@@ -439,28 +450,40 @@ module afft_tile_tb;
       fail($sformatf("the bench let a row of mixed beats through whole (ends with row %0d beat %0d)", in_row_tag, in_beat_tag));
     entry.row = frame_row;
     entry.coset = table_map();
+    for (int c = 0; c < 4; c++)
+      if (entry.coset[c][2] && !random_row_known(frame_row))
+        fail($sformatf("row %0d was accepted with random tables, which have no codeword for it", frame_row));
     expected_queue.push_back(entry);
     rows_accepted++;
   endtask
 
-  // Which coset's table each partition holds; every entry must be known.
-  function automatic logic [3:0][1:0] table_map();
-    logic [3:0][1:0] map;
+  function automatic logic [63:0] table_entry(input logic [2:0] table_index, input int entry);
+    if (table_index[2]) return random_twiddle[64 * table_index[1:0] + entry];
+    return twiddle[64 * table_index[1:0] + entry];
+  endfunction
+
+  function automatic bit random_row_known(input int row);
+    return row >= RANDOM_TABLE_FIRST_ROW && row < RANDOM_TABLE_FIRST_ROW + RANDOM_TABLE_ROWS;
+  endfunction
+
+  // Which table each partition holds; every entry must be known.
+  function automatic table_map_t table_map();
+    table_map_t map;
     for (int c = 0; c < 4; c++) begin
       int found;
       found = -1;
-      for (int k = 3; k >= 0; k--) begin
+      for (int k = 7; k >= 0; k--) begin
         bit same;
         same = 1'b1;
         for (int e = 0; e < TABLE_ENTRIES; e++)
-          if (!table_known[c][e] || table_value[c][e] !== twiddle[64 * k + e]) same = 1'b0;
+          if (!table_known[c][e] || table_value[c][e] !== table_entry(3'(k), e)) same = 1'b0;
         if (same) found = k;
       end
       if (found < 0) begin
-        fail($sformatf("a row was accepted while partition %0d holds no complete coset table", c));
+        fail($sformatf("a row was accepted while partition %0d holds no complete table", c));
         found = 0;
       end
-      map[c] = 2'(found);
+      map[c] = 3'(found);
     end
     return map;
   endfunction
@@ -524,10 +547,13 @@ module afft_tile_tb;
     head = expected_queue[0];
     line = head.row * CODEWORD_BEATS + out_beat;
     for (int c = 0; c < 4; c++) begin
-      want = codeword_data[line][128 * head.coset[c] +: 128];
+      if (head.coset[c][2])
+        want = random_codeword_data[(head.row - RANDOM_TABLE_FIRST_ROW) * CODEWORD_BEATS + out_beat][128 * head.coset[c][1:0] +: 128];
+      else
+        want = codeword_data[line][128 * head.coset[c][1:0] +: 128];
       got = out_tdata[128 * c +: 128];
       if (got !== want) begin
-        fail($sformatf("codeword mismatch: row %0d beat %0d coset %0d (table of coset %0d): got %h expected %h",
+        fail($sformatf("codeword mismatch: row %0d beat %0d coset %0d (table %0d): got %h expected %h",
                        head.row, out_beat, c, head.coset[c], got, want));
         return;
       end
@@ -587,6 +613,8 @@ module afft_tile_tb;
       apb_reset_seen = 1'b1;
     end
     apb_gate_closed = (!presetn && apb_fall_edges >= 4) || (presetn && apb_reset_seen && apb_rise_edges <= 5);
+    if (test_mode && !presetn && pready !== 1'b0)
+      fail("pready high while presetn is low in test mode");
     if (apb_checks_on) begin
       if (!presetn && apb_fall_edges >= 4 && pready !== 1'b0)
         fail("pready high while presetn is low");
@@ -771,7 +799,7 @@ module afft_tile_tb;
   endtask
 
   // Entries that are equal for several partitions go in one write.
-  task automatic program_tables(input logic [3:0][1:0] map, input bit only_changed);
+  task automatic program_tables(input table_map_t map, input bit only_changed);
     for (int e = 0; e < TABLE_ENTRIES; e++) begin
       logic [3:0] done;
       done = '0;
@@ -779,10 +807,10 @@ module afft_tile_tb;
         logic [63:0] value;
         logic [3:0] cosets;
         if (done[c]) continue;
-        value = twiddle[64 * map[c] + e];
+        value = table_entry(map[c], e);
         cosets = '0;
         for (int d = c; d < 4; d++) begin
-          if (!done[d] && twiddle[64 * map[d] + e] === value) begin
+          if (!done[d] && table_entry(map[d], e) === value) begin
             cosets[d] = 1'b1;
             done[d] = 1'b1;
           end
@@ -811,9 +839,9 @@ module afft_tile_tb;
     return order;
   endfunction
 
-  function automatic logic [3:0][1:0] identity_map();
-    logic [3:0][1:0] map;
-    for (int c = 0; c < 4; c++) map[c] = 2'(c);
+  function automatic table_map_t identity_map();
+    table_map_t map;
+    for (int c = 0; c < 4; c++) map[c] = 3'(c);
     return map;
   endfunction
 
@@ -899,6 +927,16 @@ module afft_tile_tb;
     wait_clk(16);
     wait_pclk(4);
     read_check(ADDRESS_STATUS, idle ? STATUS_IDLE : 32'h0, STATUS_IDLE, {what, ": STATUS.IDLE"});
+  endtask
+
+  // A disabled tile with no row left is idle and takes a table write. The entry gets the value that it
+  // already holds, so the partitions keep their tables.
+  task automatic check_writable(input int entry, input string what);
+    int c;
+    c = entry % 4;
+    write_ctrl(1'b0, EXPECT_OKAY);
+    check_idle(1'b1, what);
+    twiddle_write(entry, table_value[c][entry], 4'(1 << c), EXPECT_OKAY);
   endtask
 
   // RESETS
@@ -1012,6 +1050,7 @@ module afft_tile_tb;
 
   task automatic run_framing();
     int early;
+    int early_beats[11] = '{1, 2, 4, 8, 16, 32, 64, 128, 0, 254, 0};
     source_gap_percent = 10;
     source_gap_longest = 4;
     start_encoding();
@@ -1060,10 +1099,20 @@ module afft_tile_tb;
     wait_pclk(4);
     check_error_register("all errors cleared");
     check_idle(1'b1, "after framing errors");
+
+    // early in_tlast on each single-bit beat count and a few others, each discard followed by a quiet tile
+    early_beats[10] = $urandom_range(253, 3);
+    foreach (early_beats[i]) begin
+      write_ctrl(1'b1, EXPECT_OKAY);
+      send_beats(3 + i % 4, 0, early_beats[i] + 1, early_beats[i]);
+      wait_input_quiet();
+      check_writable(5 * i, $sformatf("early in_tlast on beat %0d", early_beats[i]));
+    end
+    check_error_register("after the early in_tlast sweep");
   endtask
 
   task automatic run_reload();
-    logic [3:0][1:0] map;
+    table_map_t map;
     order_t order;
     start_encoding();
 
@@ -1090,7 +1139,7 @@ module afft_tile_tb;
     // reload with the cosets shuffled among the partitions
     order = shuffled();
     if (order[0] == 0 && order[1] == 1) order = '{1, 0, 3, 2};
-    for (int c = 0; c < 4; c++) map[c] = 2'(order[c]);
+    for (int c = 0; c < 4; c++) map[c] = 3'(order[c]);
     program_tables(map, 1'b1);
     write_ctrl(1'b1, EXPECT_OKAY);
     send_row(7);
@@ -1107,6 +1156,16 @@ module afft_tile_tb;
     if (rows_accepted != 6) fail($sformatf("%0d rows accepted, expected 6", rows_accepted));
     check_enable("enabled after the reload");
     check_error_register("after the reload");
+
+    // random tables drive table bits that the standard values never change
+    write_ctrl(1'b0, EXPECT_OKAY);
+    check_idle(1'b1, "before the random tables");
+    for (int c = 0; c < 4; c++) map[c] = 3'(4 + c);
+    program_tables(map, 1'b0);
+    write_ctrl(1'b1, EXPECT_OKAY);
+    for (int r = 0; r < RANDOM_TABLE_ROWS; r++) send_row(RANDOM_TABLE_FIRST_ROW + r);
+    wait_drained();
+    if (rows_accepted != 6 + RANDOM_TABLE_ROWS) fail($sformatf("%0d rows accepted, expected %0d", rows_accepted, 6 + RANDOM_TABLE_ROWS));
   endtask
 
   task automatic run_registers();
@@ -1188,6 +1247,32 @@ module afft_tile_tb;
     read_check(ADDRESS_SENSOR_REQUEST, 32'h1, 32'hFFFF_FFFF, "SENSOR_REQUEST");
     sensor_result_check();
     read_check(ADDRESS_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after the conversion");
+
+    // Test mode takes each reset straight from its port, so a pulse across one edge resets the logic
+    // that a functional synchronizer would never let it reach.
+    write_ctrl(1'b1, EXPECT_OKAY);
+    write_local(ADDRESS_TWIDDLE_LOW, 32'h0F0F_5A5A, EXPECT_OKAY);
+    wait_pclk(4);
+    read_check(ADDRESS_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL before the test-mode resets");
+    random_phase();
+    test_mode = 1'b1;
+    random_phase();
+    core_reset_pulse(period_ns);
+    core_scoreboard_reset();
+    @(posedge pclk);
+    delay_off_edge(real'($urandom_range(4900, 100)) / 1000.0);
+    apb_reset_pulse(PCLK_PERIOD_NS);
+    wait_pclk(10);
+    random_phase();
+    test_mode = 1'b0;
+    wait_apb_release();
+    wait_pclk(10);
+    read_check(ADDRESS_TWIDDLE_LOW, 32'h0, 32'hFFFF_FFFF, "TWIDDLE_LOW after a one-cycle presetn in test mode");
+    read_check(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a one-cycle rst_n in test mode");
+    read_check(ADDRESS_STATUS, STATUS_IDLE, 32'hFFFF_FFFF, "STATUS after the test-mode resets");
+    write_ctrl(1'b1, EXPECT_OKAY);
+    wait_pclk(4);
+    read_check(ADDRESS_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL enabled after the test-mode resets");
   endtask
 
   task automatic run_sensor();
@@ -1310,6 +1395,23 @@ module afft_tile_tb;
     wait_drained();
     if (codewords_checked < 2) fail($sformatf("%0d codewords after the core resets", codewords_checked));
     check_error_register("after the core resets");
+
+    // a row stopped after 100 beats keeps the tile busy until a core reset drops it
+    send_beats(6, 0, 100, -1);
+    wait_source_empty();
+    write_ctrl(1'b0, EXPECT_OKAY);
+    check_idle(1'b0, "a row stopped after 100 beats");
+    twiddle_write(7, table_value[3][7], 4'b1000, EXPECT_ERROR);
+    random_phase();
+    core_reset_pulse(CORE_RESET_MIN_NS);
+    wait_core_release(5);
+    wait_core_ready();
+    check_idle(1'b1, "the stopped row after a core reset");
+    twiddle_write(7, table_value[3][7], 4'b1000, EXPECT_OKAY);
+    write_ctrl(1'b1, EXPECT_OKAY);
+    send_row(5);
+    wait_drained();
+    check_error_register("after the stopped row");
   endtask
 
   task automatic run_apb_reset();
@@ -1522,6 +1624,10 @@ module afft_tile_tb;
     if (twiddle[0] !== 64'h0 || twiddle[64] === 64'h0 || twiddle[63] !== 64'h0)
       fail("tests/cases/twiddle.hex: unexpected entries");
     if ($isunknown(sensor_codes[3])) fail("tests/cases/sensor_codes.hex: not loaded");
+    if ($isunknown(random_twiddle[64 * 3 + TABLE_ENTRIES - 1]) || random_twiddle[63] !== 64'h0)
+      fail("tests/cases/random_twiddle.hex: unexpected entries");
+    if ($isunknown(random_codeword_data[RANDOM_TABLE_ROWS * CODEWORD_BEATS - 1]))
+      fail("tests/cases/random_codewords.hex: not loaded");
   endtask
 
   // MAIN
