@@ -6,8 +6,8 @@ area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown with a failing case, and its fix is part
 of the specification. Rows DR-1 to DR-13 come from the first pass over the
-plan and rows R2-1 to R2-5 from a second pass over the revised plan. No
-requirement was eased.
+plan, rows R2-1 to R2-5 from a second pass over the revised plan, and row
+R3-1 from the first trial synthesis and placement. No requirement was eased.
 
 The last column names the testbench run (``+test=NAME``), model check or
 script that covers the row once it exists, and says "planned" before that.
@@ -148,8 +148,8 @@ script that covers the row once it exists, and says "planned" before that.
        them widens the channel past 12 um.
      - low
      - Partition origins on the 0.192 um grid and the channel at most 12 um
-       after snapping (11.856 um with the starting outline). The die stays
-       about 298 um tall.
+       after snapping (11.952 um with the outline of R3-1, whose die is
+       305.04 um tall).
      - Floorplan check of pins on track and the channel width.
      - ``tests/check_floorplan.tcl``
    * - R2-1
@@ -160,8 +160,9 @@ script that covers the row once it exists, and says "planned" before that.
      - Every port budget counts from the mean clock arrival at the port
        registers, which equals a virtual clock with the neighbours' latency.
        Partition budgets use the same reference.
-     - Timing sign-off of the port budgets.
-     - planned
+     - Timing sign-off of the port budgets; ``signoff run --early`` already
+       holds the SDC to the budgets at every landing.
+     - early run in CI; whole run planned
    * - R2-2
      - With an asynchronous port gate, ``rst_n`` falling 5 ps before an edge
        drops ``in_tready`` or ``out_tvalid`` inside the neighbours' setup
@@ -190,7 +191,8 @@ script that covers the row once it exists, and says "planned" before that.
        open.
      - Partition power and IR in sign-off, with the instance
        ``dut.u_coset3``.
-     - planned
+     - instance set in the partition's design description; power
+       comparison planned
    * - R2-5
      - Disable and idle were undefined for rows in flight, so a disable in
        mid-row could cut a row or let a twiddle write meet a row.

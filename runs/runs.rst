@@ -1,0 +1,82 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is the worst setup slack
+at the slow corner (SS, 0.63 V, 100 C) in the func mode with the mode's own
+SDC, ideal clocks and placement parasitics; hold is the worst hold slack at
+the fast corner, also with ideal clocks. No run has reached global routing
+yet, so overflow and DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - S1
+     - f4f64ce
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,413 / 17,933 with macros
+     - trial_synthesis.rst
+   * - P1
+     - 8e27759
+     - afft_coset
+     - placement
+     - +115.3
+     - 0
+     - -13.1
+     - not run
+     - not run
+     - 5,360
+     - plan_outline.rst
+   * - T1
+     - b627479
+     - afft_tile
+     - placement
+     - -80.6
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile_trial.rst
+   * - P2
+     - fbcb0e8
+     - afft_coset
+     - placement
+     - +137.9
+     - 0
+     - -13.1
+     - not run
+     - not run
+     - 5,375
+     - resized.rst
+   * - T2
+     - fbcb0e8
+     - afft_tile
+     - placement
+     - +18.1
+     - 0
+     - -12.5
+     - not run
+     - not run
+     - 7,534
+     - resized.rst
+
+Cell areas include taps and exclude macros, except where stated. P1 and T1
+ran with scan_en and test_mode free, as the placement repair does; their
+slack is that of the functional paths (T1's figure is the core clock alone).
