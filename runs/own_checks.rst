@@ -32,5 +32,5 @@ it can fail. None of these inputs is committed or switched on by default.
      - fails the overwrite case (0x5 overwritten with 0x2 must read 0x2)
 
 The partition's floorplan check also failed on the real netlist in run P1
-(utilization 48.0% at placement against a band of 40 to 46%), which led to
-the resize of R3-1.
+(utilization 48.0% at placement, outside the band of 40% to below 48% then
+set), which led to the resize of R3-1; the band is now 40 to 46%.
