@@ -48,3 +48,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched on the placed database; the RTL ties scan_out low"
+
+# Partition bench: malformed broadcasts and long credit stalls, which the tile never produces
+[[extra_bench]]
+top = "afft_coset_tb"
+files = ["tb/afft_coset_tb.sv"]
+plusargs = ["+test=malformed +seed=1", "+test=stall +seed=2"]
