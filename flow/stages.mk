@@ -91,6 +91,31 @@ $(PARTITION_VIEWS)/afft_coset.lef: $(COSET)/abstract.stamp $(COSET)/place.odb
 	$(call run_stage,afft_coset,abstract_fast,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=fast SDC_OMIT_DRIVERS=1)
 	$(call run_stage,afft_coset,abstract_typical,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=typical SDC_OMIT_DRIVERS=1)
 
+# The tree and its repair start from the placed partition. Global routing
+# stops ahead of detailed routing, so congestion and timing are judged there
+# first.
+.PHONY: cts-afft_coset groute-afft_coset
+cts-afft_coset: $(COSET)/cts.odb
+groute-afft_coset: $(COSET)/groute.odb
+
+$(COSET)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
+		constraints/afft_coset.func.sdc constraints/afft_coset.shift.sdc $(COSET)/place.stamp FORCE
+	$(hash_inputs)
+$(COSET)/cts.odb: $(COSET)/cts.stamp $(COSET)/place.odb
+	$(call run_stage,afft_coset,cts,cts.tcl,$(COSET_ENV))
+	@for mode in func shift; do \
+		env LEVEL=afft_coset BUILD_DIR=$(COSET) STAGE=cts MODE=$$mode SDC=constraints/afft_coset.$$mode.sdc \
+			$(OPENROAD) -threads $(THREADS) -no_init -exit $(TCL)/stage_timing.tcl >> $(COSET)/cts.log 2>&1 \
+			|| { tail -20 $(COSET)/cts.log; exit 1; }; \
+	done
+	@cat $(COSET)/cts_report.txt
+
+$(COSET)/groute.stamp: $(COMMON_TCL) $(TCL)/groute.tcl $(TCL)/stage_reports.tcl $(COSET)/cts.stamp FORCE
+	$(hash_inputs)
+$(COSET)/groute.odb: $(COSET)/groute.stamp $(COSET)/cts.odb
+	$(call run_stage,afft_coset,groute,groute.tcl,$(COSET_ENV))
+	@cat $(COSET)/groute_report.txt
+
 # TILE
 floorplan-afft_tile: $(TILE)/floorplan.odb
 pdn-afft_tile: $(TILE)/pdn.odb

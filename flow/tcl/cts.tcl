@@ -1,0 +1,219 @@
+read_db $::env(BUILD_DIR)/place.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_reports.tcl
+set_dont_use $dont_use_cells
+
+# The SDC leaves scan_en and test_mode free for repair, so that the shift paths
+# get hold buffers too. Each mode is timed afterwards from its own SDC as
+# written.
+set ::env(SDC_FREE_TEST) 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+set report [open $build_dir/cts_report.txt w]
+set placed_area [report_utilization $report "CTS placed:"]
+set placed_cells [llength [$block getInsts]]
+
+# CLOCK WIRES
+# The platform's clock estimate is 51 ohm/um, well above the M5 that carries
+# the trunk, and the pessimism would add buffers and insertion.
+set_wire_rc -clock -layer M5
+
+# REGISTER FILE CLOCK PINS
+# Taken off the clock before the tree and joined to the register tree after it.
+# Left on, they would get a macro tree of their own, clocked apart from the
+# flops around them.
+set regfile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {rclk wclk} {
+    set iterm [$inst findITerm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getName] ne "clk"} {
+      error "[$inst getName]/$name is on [$net getName], not on the clock port"
+    }
+    lappend regfile_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS [llength $regfile_clock_pins] register file clock pins taken off the clock"
+
+# TREE
+# The tree starts at the clock pin in the pin band on the east edge. Buffers
+# are the first Vt, as for the flops. The tree gets no non-default rule,
+# because repair_timing after a tree with one stops with ODB-0445. Dummy loads
+# are left out: the builder finds no physical master for its inverter
+# (CTS-0118). Leaf clusters are held to 30 flops within 50 um. Clusters of 40
+# within 80 um left leaf wires that global routing stretched to 88 ps of clock
+# slew at the fast corner, and the default clusters missed setup there by 38 ps.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# REGISTER FILE CLOCKS ON THE TREE
+# Each register file gets a buffer beside its clock pins and a feeder buffer
+# beside the tree net that drives it, so the long wire between the two loads
+# neither the tree nor its flops. The ungated flops lie far from the banks,
+# and a buffer on the nearest leaf clocks a bank up to 100 ps late. So the
+# feeder is tried on the two nearest nets of every level of the ungated tree,
+# all register files at once, and stays on the net that brings the register
+# file clock closest to the flops' mean arrival. The search stops at the clock
+# gates, so no register file is ever clocked through one.
+set taps {}
+set frontier [list [list [[$block findBTerm clk] getNet] 0]]
+while {[llength $frontier]} {
+  lassign [lindex $frontier 0] net depth
+  set frontier [lrange $frontier 1 end]
+  if {[$net getFirstOutput] ne "NULL"} {
+    dict lappend taps $depth $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend frontier [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+}
+if {![dict size $taps]} {
+  error "the ungated clock tree has no buffered net"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set regfile_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clearance [expr {round(3.0 * $dbu)}]
+set regfiles {}
+foreach iterm $regfile_clock_pins {
+  dict lappend regfiles [$iterm getInst] $iterm
+}
+set regfile_buffers {}
+dict for {macro pins} $regfiles {
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $clearance - [$regfile_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $clearance}]
+  }
+  set name [string map {. _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $regfile_buffer clkbuf_regfile_$name]
+  set net [odb::dbNet_create $block clknet_regfile_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set feeder [odb::dbInst_create $block $regfile_buffer clkbuf_regfile_feed_$name]
+  set feed_net [odb::dbNet_create $block clknet_regfile_feed_$name]
+  $feed_net setSigType CLOCK
+  [$feeder findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  $feeder setPlacementStatus PLACED
+
+  set candidates {}
+  dict for {depth nets} $taps {
+    set nearest {}
+    foreach tap $nets {
+      lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+      lappend nearest [list [expr {abs($x - $buffer_x) + abs($y - $pin_y)}] $tap]
+    }
+    foreach entry [lrange [lsort -integer -index 0 $nearest] 0 1] {
+      lappend candidates [lindex $entry 1]
+    }
+  }
+  lappend regfile_buffers [list $macro $feeder $candidates]
+}
+
+estimate_parasitics -placement
+set flop_arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match */?clk [get_full_name $pin]]} {
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "CTS register file clocks aimed at %.1f ps, the flops' mean" $target]
+
+set trials [tcl::mathfunc::max {*}[lmap entry $regfile_buffers {llength [lindex $entry 2]}]]
+set best {}
+for {set trial 0} {$trial < $trials} {incr trial} {
+  foreach entry $regfile_buffers {
+    lassign $entry macro feeder candidates
+    set input [$feeder findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    set tap [lindex $candidates [expr {min($trial, [llength $candidates] - 1)}]]
+    $input connect $tap
+    $feeder setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+  }
+  estimate_parasitics -placement
+  foreach entry $regfile_buffers {
+    lassign $entry macro feeder
+    set arrival [get_property [get_pins [$macro getName]/wclk] arrival_max_rise]
+    set tap [[$feeder findITerm A] getNet]
+    if {![dict exists $best $macro] || abs($arrival - $target) < abs([lindex [dict get $best $macro] 0] - $target)} {
+      dict set best $macro [list $arrival $tap]
+    }
+  }
+}
+foreach entry $regfile_buffers {
+  lassign $entry macro feeder
+  lassign [dict get $best $macro] arrival tap
+  set input [$feeder findITerm A]
+  $input disconnect
+  $input connect $tap
+  $feeder setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+  puts [format "CTS %s clocked from %s, %.1f ps alone" [$macro getName] [$tap getName] $arrival]
+}
+detailed_placement
+global_connect
+
+# PROPAGATED CLOCKS
+# The SDC read again now sees the built tree: the clock is propagated and
+# every port delay counts from the register nearest the mean arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC)
+report_insertion $report "CTS tree:"
+report_slack $report "CTS before repair, test ports free:"
+
+# TIMING REPAIR
+# Hold is repaired at both corners with 10 ps in hand, because hold inside the
+# partition reads a few ps worse in flat timing than alone. A second pass
+# after legalization wins back what the moved buffers lost.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_connect
+check_placement -verbose
+
+# REPORTS
+# Functional and shift timing come from their own SDCs as written, each in a
+# session of its own (stage_timing.tcl).
+estimate_parasitics -placement
+report_insertion $report "CTS final:"
+report_slack $report "CTS final, test ports free:"
+set final_area [report_utilization $report "CTS final:"]
+set line [format "CTS cell area growth %.1f%%, %d cells added" \
+  [expr {100 * ($final_area - $placed_area) / $placed_area}] [expr {[llength [$block getInsts]] - $placed_cells}]]
+puts $line
+puts $report $line
+close $report
+
+write_db $build_dir/cts.odb
+stage_done cts

@@ -1,0 +1,39 @@
+read_db $::env(BUILD_DIR)/cts.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_reports.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set report [open $build_dir/groute_report.txt w]
+
+# The SDC is read as written, so the figures below are the functional mode's.
+# It comes first, because the router finds the clock nets through it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# LAYERS
+# The partition routes on M2 to M6 and leaves M7 to the tile. The multiplier
+# XOR trees crowd M2 and M3, so those two keep more of their tracks in hand and
+# the long nets are pushed up to M4 to M6, which also spares detailed routing.
+# With 0.20 above M3, the pin band on the east edge overflowed on every layer
+# while the core stayed clear, so the upper layers keep less in hand.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M6 0.10
+
+# GLOBAL ROUTE
+# Overflow is kept and reported instead of stopping the stage, so that the
+# congestion can be read from the map.
+global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion -verbose
+
+# TIMING
+estimate_parasitics -global_routing
+report_insertion $report "GROUTE"
+report_slack $report "GROUTE func:"
+report_utilization $report "GROUTE"
+close $report
+write_paths $build_dir/groute_paths.txt
+
+write_db $build_dir/groute.odb
+stage_done groute
