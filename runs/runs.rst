@@ -4,8 +4,9 @@ Runs
 Every run that decided something, in order. Slack is the worst setup slack
 at the slow corner (SS, 0.63 V, 100 C) in the func mode with the mode's own
 SDC, ideal clocks and placement parasitics; hold is the worst hold slack at
-the fast corner, also with ideal clocks. No run has reached global routing
-yet, so overflow and DRC counts are not available.
+the fast corner, with ideal clocks before the tree and propagated clocks
+after it. No run has reached global routing
+beyond global routing, so DRC counts are not available.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,17 @@ yet, so overflow and DRC counts are not available.
      - not run
      - 7,534
      - resized.rst
+   * - P3
+     - 06bec71
+     - afft_coset
+     - global route
+     - -1.4
+     - -1.4
+     - -27.6
+     - 234
+     - not run
+     - 5,905
+     - coset_tree.rst
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
 ran with scan_en and test_mode free, as the placement repair does; their

@@ -17,13 +17,16 @@ the middle, the Taylor engine and four 256 x 256 SRAMs in the south strip.
 The placed partition is in runs/afft_coset_place.png.
 
 **Status: not signed off.** Both levels are synthesized, scan-stitched and
-placed. Clock trees, routing, GDS and the full sign-off run are still to come,
-so every layout, timing and deck check is open (signoff/pending).
+placed, and the partition has a first clock tree and global route (run P3).
+Detailed routing, GDS and the full sign-off run are still to come, so every
+layout, timing and deck check is open (signoff/pending).
 
 ## Targets
 
-Figures from commit da53bf2 (bench, mutants, coverage) and fbcb0e8
-(synthesis and placement, runs S1, P2 and T2 in runs/runs.rst).
+Figures from commit 06bec71 for the bench, mutants and coverage (the RTL
+and bench of da53bf2, with the partition bench added), fbcb0e8 for synthesis
+and placement (runs S1, P2 and T2 in runs/runs.rst) and 06bec71 for the
+partition's tree and global route (run P3).
 
 | target | limit | measured | status |
 |---|---|---|---|
@@ -32,13 +35,14 @@ Figures from commit da53bf2 (bench, mutants, coverage) and fbcb0e8
 | core clock at SS, setup, tile (clk and pclk) | 1.0 GHz, 200 MHz | +18.1 ps placed, ideal clocks | open: not routed |
 | hold at FF | 0 ps | -13.1 ps (partition), -12.5 ps (tile) before hold repair | open |
 | shift mode at SS | 100 MHz | +1,688 ps (partition), +460 ps (tile) placed | open: not routed |
-| clock insertion, port to any sink | at most 595 ps | no tree yet | open |
-| clock skew | at most 100 ps | no tree yet | open |
+| clock insertion, port to any sink | at most 595 ps | partition pin to sink 290 to 363 ps after its tree (P3), against its 270 ps share; no tile tree yet | open: missed in the partition |
+| clock skew | at most 100 ps | 72.9 ps spread in the partition (P3) | open: no tile tree yet |
+| partition after tree, func | setup and hold met | +61.5 ps setup, +10.0 ps hold (P3); -1.4 ps and -27.6 ps at global route, 234 overflow | open |
 | SLVT share | at most 35% | 0% (LVT and RVT only) | open: judged on the final netlist |
 | static IR drop per rail | 1.5% tile, 0.5% partition | not run | open |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| partition utilization | 48% final | 43.3% at placement | open: judged after the tree |
+| partition utilization | 48% final | 43.3% at placement, 47.5% after the tree and repair (P3) | open: judged on the final layout |
 | plain channels | at most 12 um | 11.952 um | met at placement |
 | sensor keep-out | no cells, no signal shapes | no cells at placement | open: shapes after routing |
 | partition size | about 26,000 cells | 35,838 | recorded in runs/trial_synthesis.rst |
@@ -47,7 +51,7 @@ Figures from commit da53bf2 (bench, mutants, coverage) and fbcb0e8
 
 Sign-off (`signoff run --only`): lock, design and bench pass at both levels;
 mutants pass at both levels (tile 30 of 30 and 19 of 20, partition 30 of 30
-and 16 of 20); line and branch coverage are 100% at both levels; the model's
+and 18 of 20); line and branch coverage are 100% at both levels; the model's
 20 checks and the four-state reset simulation pass.
 
 ## What is open
@@ -58,10 +62,15 @@ and 16 of 20); line and branch coverage are 100% at both levels; the model's
   simulation (signoff/pending lists every item).
 - The partition's workload power of all four copies is not compared yet; the
   partition's power is taken from `u_coset3`, whose twiddles are never zero.
-- Mutant survivors that no test can reach from the ports (tile 94, partition
-  95 and 110) and the partition's malformed-broadcast cases (90, 104), for
-  which a partition-level bench is in progress. Reasons are in
-  doc/design_review.rst.
+- Mutant survivors that no test can reach from the ports: tile 94 (a
+  row-buffer flag that the input stage makes redundant), partition 95
+  (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
+  which the partition's contract allows).
+- The partition's clock tree misses its 270 ps share of the insertion
+  limit, and its global route leaves 234 overflow in the pin band with a
+  hold miss of -27.6 ps (runs/coset_tree.rst).
+- Partition port budgets are still the flat 550 ps, not yet refined from the
+  placed tile.
 - The die is 372.288 x 305.04 um instead of the plan's 360 x 298 um, because
   the partition needs more room for 48% final utilization (design review
   R3-1).
