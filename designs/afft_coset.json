@@ -69,10 +69,18 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/afft_coset/config.mk",
+    "sdc": [
+      "constraints/afft_coset.func.sdc",
+      "constraints/afft_coset.shift.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Scalable Instruction Set Extension for Dual-field Public-key Cryptosystem (IMECS 2015), Section II: binary-field addition without carry"
+    ]
   }
 }

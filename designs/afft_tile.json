@@ -91,10 +91,18 @@
     "afft_coset"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/afft_tile/config.mk",
+    "sdc": [
+      "constraints/afft_tile.func.sdc",
+      "constraints/afft_tile.shift.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Scalable Instruction Set Extension for Dual-field Public-key Cryptosystem (IMECS 2015), Section II: binary-field addition without carry"
+    ]
   }
 }
