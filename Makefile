@@ -24,9 +24,10 @@ four-state:
 
 # SIGN-OFF, FRONT END
 # Both levels share the tile's bench; the partition's power comes from u_coset3.
+# Coverage runs with the bench from the RTL freeze on.
 bench:
-	signoff run signoff/afft_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.bench
-	signoff run signoff/afft_coset.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/afft_coset.bench
+	signoff run signoff/afft_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.bench
+	signoff run signoff/afft_coset.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/afft_coset.bench
 
 mutants-afft_tile:
 	signoff run signoff/afft_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.mutants
@@ -40,10 +41,50 @@ mutants: mutants-afft_tile mutants-afft_coset
 early-afft_coset: build/afft_coset/place.odb
 	signoff run signoff/afft_coset.toml --early build/afft_coset/place.odb -j $(SIGNOFF_CORES) --out build/signoff/afft_coset.early
 
-early-afft_tile: build/afft_tile/synth/1_synth.v abstract-afft_coset
+early-afft_tile: build/afft_tile/synth/1_synth.v abstract-afft_coset build/afft_tile/pdn.odb
 	signoff run signoff/afft_tile.toml --early build/afft_tile/synth/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.early
 
 early: early-afft_coset early-afft_tile
+
+# SIGN-OFF, FULL
+# Every level is built to GDS and judged in full, the partition first, then
+# the project's own checks run on the final layouts. The verdicts are
+# collected, so that one failing level does not hide the others.
+.PHONY: signoff signoff-afft_coset signoff-afft_tile own-checks handoff record
+signoff-afft_coset: build/afft_coset/final.gds abstract-afft_coset
+	signoff run signoff/afft_coset.toml -j $(SIGNOFF_CORES) --out build/signoff/afft_coset $(SIGNOFF_FLAGS)
+
+signoff-afft_tile: build/afft_tile/final.gds
+	signoff run signoff/afft_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/afft_tile $(SIGNOFF_FLAGS)
+
+own-checks: four-state own-scan_shift own-flat-timing own-insertion own-layout
+
+signoff:
+	@status=0; \
+	for target in signoff-afft_coset signoff-afft_tile own-checks handoff; do \
+		$(MAKE) --no-print-directory $$target || { echo "FAILED: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+# Figures of a full run, kept in runs/signoff.csv
+record:
+	$(MAKE) --no-print-directory signoff-afft_coset SIGNOFF_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-afft_tile SIGNOFF_FLAGS=--record
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, and the
+# sensor's views, collected under build/handoff.
+HANDOFF = build/handoff
+handoff: build/afft_tile/final.gds views-afft_tile
+	rm -rf $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor
+	mkdir -p $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor
+	for level in afft_coset afft_tile; do \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ && \
+		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_budgets.sdc $(HANDOFF)/$$level/ && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp views/thermal_voltage_sensor.lef views/thermal_voltage_sensor_*.lib models/thermal_voltage_sensor_model.sv $(HANDOFF)/thermal_voltage_sensor/
+	ls -l $(HANDOFF)/*
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement of the partition; the tile is judged
@@ -51,10 +92,11 @@ early: early-afft_coset early-afft_tile
 ci-flow: place-afft_coset check-floorplan-afft_coset early
 
 test: model four-state bench
-	$(MAKE) -j 3 --no-print-directory mutants ci-flow
+	$(MAKE) -j 3 --no-print-directory mutants ci-flow COSET_VIEW_SOURCE=place
 
 include flow/synth.mk
 include flow/stages.mk
+include $(wildcard checks/*.mk)
 
 clean:
 	rm -rf build/*

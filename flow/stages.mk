@@ -81,15 +81,19 @@ $(COSET)/place.odb: $(COSET)/place.stamp $(COSET)/pdn.odb
 	$(call run_stage,afft_coset,place,place.tcl,$(COSET_ENV) SDC_FREE_TEST=1)
 	$(call place_timing,afft_coset,$(COSET_ENV))
 
-# The views come from the placed partition until it is routed. Each corner is
-# written in a session of its own. The typical view serves power analysis at
-# the tile.
-$(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(COSET)/place.stamp FORCE
+# The views come from the routed partition, or from the placed one when
+# COSET_VIEW_SOURCE=place, so that the tile can be judged before the partition
+# is routed (as in CI). Each corner is written in a session of its own. The
+# typical view serves power analysis at the tile.
+COSET_VIEW_SOURCE ?= final
+COSET_VIEW_STAGE = $(if $(filter final,$(COSET_VIEW_SOURCE)),finish,place)
+
+$(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(COSET)/$(COSET_VIEW_STAGE).stamp FORCE
 	$(hash_inputs)
-$(PARTITION_VIEWS)/afft_coset.lef: $(COSET)/abstract.stamp $(COSET)/place.odb
-	$(call run_stage,afft_coset,abstract_slow,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=slow SDC_OMIT_DRIVERS=1)
-	$(call run_stage,afft_coset,abstract_fast,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=fast SDC_OMIT_DRIVERS=1)
-	$(call run_stage,afft_coset,abstract_typical,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) CORNERS=typical SDC_OMIT_DRIVERS=1)
+$(PARTITION_VIEWS)/afft_coset.lef: $(COSET)/abstract.stamp $(COSET)/$(COSET_VIEW_SOURCE).odb
+	$(call run_stage,afft_coset,abstract_slow,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) VIEW_SOURCE=$(COSET_VIEW_SOURCE) CORNERS=slow SDC_OMIT_DRIVERS=1)
+	$(call run_stage,afft_coset,abstract_fast,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) VIEW_SOURCE=$(COSET_VIEW_SOURCE) CORNERS=fast SDC_OMIT_DRIVERS=1)
+	$(call run_stage,afft_coset,abstract_typical,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) VIEW_SOURCE=$(COSET_VIEW_SOURCE) CORNERS=typical SDC_OMIT_DRIVERS=1)
 
 # The tree and its repair start from the placed partition. Global routing
 # stops ahead of detailed routing, so congestion and timing are judged there
@@ -116,6 +120,55 @@ $(COSET)/groute.odb: $(COSET)/groute.stamp $(COSET)/cts.odb
 	$(call run_stage,afft_coset,groute,groute.tcl,$(COSET_ENV))
 	@cat $(COSET)/groute_report.txt
 
+# ROUTING AND OUTPUTS
+# route_level LEVEL, environment: detailed routing with fill, then the final
+# database, netlist and SPEF, then the GDS.
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+KIT_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+COSET_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+TILE_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	$(SENSOR_VIEWS)/thermal_voltage_sensor.lef $(PARTITION_VIEWS)/afft_coset.lef
+
+# The kit has no layout for the register files and SRAMs, and the sensor is a
+# black box, so their cells stay empty in the GDS.
+GDS_EMPTY = fake.*|thermal_voltage_sensor
+
+# gds LEVEL, macro LEFs, extra GDS files
+define write_gds
+	@echo "$(1) gds: log in $(BUILD_ROOT)/$(1)/gds.log"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BUILD_ROOT)/$(1)/klayout.lyt \
+		--lef-files $(KIT_LEFS) $(2) --reference-dir $(BUILD_ROOT)/$(1) > $(BUILD_ROOT)/$(1)/gds.log 2>&1
+	@env GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) \
+		-rd in_def=$(BUILD_ROOT)/$(1)/final.def -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" \
+		-rd out_file=$(BUILD_ROOT)/$(1)/final.gds -rd tech_file=$(BUILD_ROOT)/$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_ROOT)/$(1)/gds.log 2>&1 \
+		|| { tail -20 $(BUILD_ROOT)/$(1)/gds.log; rm -f $(BUILD_ROOT)/$(1)/final.gds; exit 1; }
+	@grep -E "ERROR|WARNING" $(BUILD_ROOT)/$(1)/gds.log | sort | uniq -c | head -20
+endef
+
+.PHONY: route-afft_coset finish-afft_coset gds-afft_coset
+route-afft_coset: $(COSET)/route.odb
+finish-afft_coset: $(COSET)/final.odb
+gds-afft_coset: $(COSET)/final.gds
+
+$(COSET)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(COSET)/groute.stamp FORCE
+	$(hash_inputs)
+$(COSET)/route.odb: $(COSET)/route.stamp $(COSET)/groute.odb
+	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV))
+
+$(COSET)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(COSET)/route.stamp FORCE
+	$(hash_inputs)
+$(COSET)/final.odb: $(COSET)/finish.stamp $(COSET)/route.odb
+	$(call run_stage,afft_coset,finish,finish.tcl,$(COSET_ENV))
+	@cat $(COSET)/final_report.txt
+
+$(COSET)/final.gds: $(COSET)/final.odb
+	$(call write_gds,afft_coset,$(COSET_MACRO_LEFS),)
+
 # TILE
 floorplan-afft_tile: $(TILE)/floorplan.odb
 pdn-afft_tile: $(TILE)/pdn.odb
@@ -141,6 +194,60 @@ $(TILE)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TC
 $(TILE)/place.odb: $(TILE)/place.stamp $(TILE)/pdn.odb
 	$(call run_stage,afft_tile,place,place.tcl,$(TILE_ENV) SDC_FREE_TEST=1)
 	$(call place_timing,afft_tile,$(TILE_ENV))
+
+# The tile's tree hangs the partitions on a trunk of their own and delays its
+# register tree by the partitions' mean insertion, read from their report.
+.PHONY: cts-afft_tile groute-afft_tile route-afft_tile finish-afft_tile gds-afft_tile
+cts-afft_tile: $(TILE)/cts.odb
+groute-afft_tile: $(TILE)/groute.odb
+route-afft_tile: $(TILE)/route.odb
+finish-afft_tile: $(TILE)/final.odb
+gds-afft_tile: $(TILE)/final.gds
+
+COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final_report.txt,cts_report.txt)
+
+$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
+		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/place.stamp $(COSET_INSERTION_REPORT) FORCE
+	$(hash_inputs)
+$(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
+	$(call run_stage,afft_tile,cts,cts.tcl,$(TILE_ENV) PARTITION_REPORT=$(COSET_INSERTION_REPORT))
+	@for mode in func shift; do \
+		env LEVEL=afft_tile BUILD_DIR=$(TILE) $(TILE_ENV) STAGE=cts MODE=$$mode SDC=constraints/afft_tile.$$mode.sdc \
+			$(OPENROAD) -threads $(THREADS) -no_init -exit $(TCL)/stage_timing.tcl >> $(TILE)/cts.log 2>&1 \
+			|| { tail -20 $(TILE)/cts.log; exit 1; }; \
+	done
+	@cat $(TILE)/cts_report.txt
+
+$(TILE)/groute.stamp: $(COMMON_TCL) $(TCL)/groute.tcl $(TCL)/stage_reports.tcl $(TILE)/cts.stamp FORCE
+	$(hash_inputs)
+$(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
+	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV))
+	@cat $(TILE)/groute_report.txt
+
+$(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE
+	$(hash_inputs)
+$(TILE)/route.odb: $(TILE)/route.stamp $(TILE)/groute.odb
+	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV))
+
+$(TILE)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(TILE)/route.stamp FORCE
+	$(hash_inputs)
+$(TILE)/final.odb: $(TILE)/finish.stamp $(TILE)/route.odb
+	$(call run_stage,afft_tile,finish,finish.tcl,$(TILE_ENV))
+	@cat $(TILE)/final_report.txt
+
+$(TILE)/final.gds: $(TILE)/final.odb $(COSET)/final.gds
+	$(call write_gds,afft_tile,$(TILE_MACRO_LEFS),$(COSET)/final.gds)
+
+# The tile's own views for hand-off, one corner a session
+.PHONY: views-afft_tile
+views-afft_tile: $(TILE)/views/afft_tile.lef
+
+$(TILE)/views.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(TILE)/finish.stamp FORCE
+	$(hash_inputs)
+$(TILE)/views/afft_tile.lef: $(TILE)/views.stamp $(TILE)/final.odb
+	$(call run_stage,afft_tile,views_slow,abstract.tcl,$(TILE_ENV) VIEWS_DIR=$(TILE)/views VIEW_SOURCE=final CORNERS=slow SDC_OMIT_DRIVERS=1)
+	$(call run_stage,afft_tile,views_fast,abstract.tcl,$(TILE_ENV) VIEWS_DIR=$(TILE)/views VIEW_SOURCE=final CORNERS=fast SDC_OMIT_DRIVERS=1)
+	$(call run_stage,afft_tile,views_typical,abstract.tcl,$(TILE_ENV) VIEWS_DIR=$(TILE)/views VIEW_SOURCE=final CORNERS=typical SDC_OMIT_DRIVERS=1)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: check-floorplan-afft_coset check-floorplan-afft_tile

@@ -7,6 +7,10 @@ synth = "build/afft_coset/synth/1_synth.v"
 odb = "build/afft_coset/final.odb"
 gds = "build/afft_coset/final.gds"
 
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/afft_coset.func.sdc"]

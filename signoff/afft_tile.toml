@@ -1,4 +1,5 @@
-include = "signoff/afft_tile.limits.toml"
+# The bump plan is written by the tile's power grid stage
+include = ["signoff/afft_tile.limits.toml", "build/afft_tile/bumps.toml"]
 design = "designs/afft_tile.json"
 patience = 8
 
@@ -6,6 +7,10 @@ patience = 8
 synth = "build/afft_tile/synth/1_synth.v"
 odb = "build/afft_tile/final.odb"
 gds = "build/afft_tile/final.gds"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
 
 [[mode]]
 name = "func"
@@ -52,3 +57,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched on the placed database; the RTL ties scan_out low"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.capture_n"]
+modes = ["func"]
+reason = "the core reset port enters its own synchronizer, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.capture_n"]
+modes = ["func"]
+reason = "the APB reset port enters its own synchronizer, which synchronizes assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+gated_by = ["u_reset_core.reset_q_n"]
+reason = "APB request level, sampled by the core through a two-flop synchronizer that the core's synchronized reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.ack", "u_control.accept_rows", "u_control.status_errors", "u_control.status_idle", "u_reset_core.reset_q_n"]
+reason = "acknowledge, status bits and the core reset tree, each through its own two-flop synchronizer into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_kind", "u_apb.req_word", "u_apb.req_twiddle"]
+reason = "access kind and data held by the APB side from the request until the acknowledge returns, used by the core only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.ack_ok"]
+to = ["u_apb.pslverr"]
+reason = "access result held by the core with its acknowledge, used by the APB side only after its acknowledge synchronizer"

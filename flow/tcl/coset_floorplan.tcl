@@ -72,19 +72,33 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # Every port sits on the east edge, which faces the spine at the tile, within
-# 40 um of the south edge. They use M4 tracks only, because the M6 supply
-# straps reach the edge, and are laid out from the south by interface:
-# results, status, test, clock and reset, configuration, broadcast.
+# 40 um of the south edge, and is laid out from the south by interface:
+# results, status, test, clock and reset, configuration, broadcast. Pins
+# alternate between M4 and M6, so their nets leave the band on two layers. With
+# all 474 on M4 the band overflowed at global route (run P3). M6 slots keep
+# clear of the supply straps, whose pairs repeat every 4.32 um; the window
+# below covers them whether the grid counts its offset from the die or from
+# the core, with 0.1 um of spacing.
 set pin_band 40.0
 set pin_margin 1.0
 set pin_depth 0.240
-set pin_layer [$tech findLayer M4]
-set pin_width [expr {[$pin_layer getWidth] / double($dbu)}]
-set slots {}
-foreach track [[$block findTrackGrid $pin_layer] getGridY] {
-  set y [expr {$track / double($dbu)}]
-  if {$y >= $pin_margin && $y <= $pin_band - $pin_margin} {
-    lappend slots $y
+set strap_pitch 4.32
+set strap_clear {0.764 1.906}
+set slots [dict create]
+foreach layer_name {M4 M6} {
+  set layer [$tech findLayer $layer_name]
+  set half_width [expr {[$layer getWidth] / double($dbu) / 2}]
+  dict set slots $layer_name {}
+  foreach track [[$block findTrackGrid $layer] getGridY] {
+    set y [expr {$track / double($dbu)}]
+    if {$y < $pin_margin || $y > $pin_band - $pin_margin} {
+      continue
+    }
+    set phase [expr {fmod($y, $strap_pitch)}]
+    if {$layer_name eq "M6" && $phase + $half_width > [lindex $strap_clear 0] && $phase - $half_width < [lindex $strap_clear 1]} {
+      continue
+    }
+    dict lappend slots $layer_name $y
   }
 }
 
@@ -106,17 +120,30 @@ foreach pattern {res_data* res_valid res_last res_credit coset_idle coset_error 
 if {[llength $pin_order] != [llength [$block getBTerms]]} {
   error "pin order covers [llength $pin_order] of [llength [$block getBTerms]] ports"
 }
-if {[llength $pin_order] > [llength $slots]} {
-  error "[llength $pin_order] ports for [llength $slots] pin slots"
-}
 
-set spread [expr {double([llength $slots] - 1) / max(1, [llength $pin_order] - 1)}]
+# Even positions in the order go to M4, odd ones to M6, each layer spread
+# over its own slots.
+set layer_pins [dict create M4 {} M6 {}]
 set index 0
 foreach name $pin_order {
-  set y [lindex $slots [expr {int($index * $spread)}]]
-  place_pin -pin_name $name -layer M4 -location [list [expr {$width - $pin_depth / 2}] $y] \
-    -pin_size [list $pin_depth $pin_width] -placed_status
+  dict lappend layer_pins [expr {$index % 2 ? "M6" : "M4"}] $name
   incr index
+}
+dict for {layer_name names} $layer_pins {
+  set layer_slots [dict get $slots $layer_name]
+  if {[llength $names] > [llength $layer_slots]} {
+    error "[llength $names] ports for [llength $layer_slots] $layer_name pin slots"
+  }
+  set pin_width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
+  set spread [expr {double([llength $layer_slots] - 1) / max(1, [llength $names] - 1)}]
+  set index 0
+  foreach name $names {
+    set y [lindex $layer_slots [expr {int($index * $spread)}]]
+    place_pin -pin_name $name -layer $layer_name -location [list [expr {$width - $pin_depth / 2}] $y] \
+      -pin_size [list $pin_depth $pin_width] -placed_status
+    incr index
+  }
+  puts "FLOORPLAN [llength $names] pins on $layer_name, [llength $layer_slots] slots"
 }
 
 # SCAN FLOPS

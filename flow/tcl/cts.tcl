@@ -9,7 +9,7 @@ set_dont_use $dont_use_cells
 set ::env(SDC_FREE_TEST) 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set block [ord::get_db_block]
 set report [open $build_dir/cts_report.txt w]
 set placed_area [report_utilization $report "CTS placed:"]
@@ -20,29 +20,36 @@ set placed_cells [llength [$block getInsts]]
 # the trunk, and the pessimism would add buffers and insertion.
 set_wire_rc -clock -layer M5
 
-# REGISTER FILE CLOCK PINS
-# Taken off the clock before the tree and joined to the register tree after it.
-# Left on, they would get a macro tree of their own, clocked apart from the
-# flops around them.
+# MACRO CLOCK PINS
+# Register files and SRAMs are taken off the clock before the tree and joined
+# to the register tree after it. Left on, they would get a macro tree of their
+# own, clocked apart from the flops around them. At the tile the partitions'
+# clock pins come off too, for a trunk of their own.
 set regfile_clock_pins {}
+set partition_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
-  foreach name {rclk wclk} {
+  foreach name {rclk wclk clk} {
     set iterm [$inst findITerm $name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
       continue
     }
-    if {[$net getName] ne "clk"} {
-      error "[$inst getName]/$name is on [$net getName], not on the clock port"
+    if {[$master getName] eq "afft_coset"} {
+      lappend partition_clock_pins $iterm
+    } else {
+      lappend regfile_clock_pins $iterm
     }
-    lappend regfile_clock_pins $iterm
     $iterm disconnect
   }
 }
-puts "CTS [llength $regfile_clock_pins] register file clock pins taken off the clock"
+set macro_names [dict create]
+foreach iterm [concat $regfile_clock_pins $partition_clock_pins] {
+  dict set macro_names [[$iterm getInst] getName] 1
+}
+puts "CTS [llength $regfile_clock_pins] memory and [llength $partition_clock_pins] partition clock pins taken off the clock"
 
 # TREE
 # The tree starts at the clock pin in the pin band on the east edge. Buffers
@@ -57,6 +64,137 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Clock pins of the flops and clock gates on clk, macros left out
+set flop_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {![dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend flop_pins $pin
+  }
+}
+if {![llength $flop_pins]} {
+  error "no flop is clocked by clk"
+}
+puts "CTS [llength $flop_pins] flop clock pins on clk"
+
+# Registers behind a clock gate whose enable is tied high get no rising edge
+# in this timer, and so no arrival. Means are taken over the others.
+proc timed_arrivals {pins} {
+  set arrivals {}
+  set untimed 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9 && $arrival < 1e9} {
+      lappend arrivals $arrival
+    } else {
+      incr untimed
+    }
+  }
+  if {$untimed} {
+    puts "CTS $untimed clock pins without an arrival left out of the mean"
+  }
+  if {![llength $arrivals]} {
+    error "no clock pin has an arrival"
+  }
+  return $arrivals
+}
+
+# PARTITION TRUNK
+# At the tile, the partitions' clock pins hang on a trunk of their own, which
+# runs from the port east along the strip's north side to the foot of the
+# spine, then splits: one buffer feeds both south pins, and one in each spine
+# lane feeds a north pin. The buffers sit on fixed points of the floorplan and
+# are legalized with the rest.
+set dbu [$block getDbUnitsPerMicron]
+proc add_clock_buffer {name master_name x y input_net} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set port_net [[$block findBTerm clk] getNet]
+if {[llength $partition_clock_pins]} {
+  set trunk_buffer BUFx12f_ASAP7_75t_L
+  set net [add_clock_buffer clktrunk_0 $trunk_buffer 2.0 85.0 $port_net]
+  set net [add_clock_buffer clktrunk_1 $trunk_buffer 62.0 85.0 $net]
+  set net [add_clock_buffer clktrunk_2 $trunk_buffer 124.0 85.0 $net]
+  set foot [add_clock_buffer clktrunk_3 $trunk_buffer 186.0 88.0 $net]
+  set south [add_clock_buffer clktrunk_south $trunk_buffer 186.0 100.0 $foot]
+  set north_west [add_clock_buffer clktrunk_north_west $trunk_buffer 162.0 190.0 $foot]
+  set north_east [add_clock_buffer clktrunk_north_east $trunk_buffer 210.0 190.0 $foot]
+  foreach iterm $partition_clock_pins {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {$y < 150 * $dbu} {
+      $iterm connect $south
+    } elseif {$x < 186 * $dbu} {
+      $iterm connect $north_west
+    } else {
+      $iterm connect $north_east
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set pin_arrivals {}
+  foreach iterm $partition_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    lappend pin_arrivals [get_property $pin arrival_max_rise]
+    puts [format "CTS %s clock pin at %.1f ps" [[$iterm getInst] getName] [lindex $pin_arrivals end]]
+  }
+
+  # ROOT DELAY
+  # The partition's own tree, from its clock pin to its sinks, is longer than
+  # the tile's register tree. Delay buffers between the port and the register
+  # tree's root bring the tile's flops to the partitions' mean arrival, so the
+  # flat tree stays within its skew window.
+  set partition_report [open $::env(PARTITION_REPORT)]
+  set partition_mean {}
+  foreach line [split [read $partition_report] \n] {
+    regexp {insertion at the slow corner .* mean ([0-9.]+) ps} $line -> partition_mean
+  }
+  close $partition_report
+  if {$partition_mean eq ""} {
+    error "no partition insertion in $::env(PARTITION_REPORT)"
+  }
+  set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_mean}]
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clktrunk_0"} {
+      lappend tree_loads $iterm
+    }
+  }
+  lassign [[[lindex $tree_loads 0] getInst] getLocation] root_x root_y
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set feed_net $port_net
+  set stages 0
+  while {1} {
+    estimate_parasitics -placement
+    set mean [expr {[tcl::mathop::+ {*}[timed_arrivals $flop_pins]] / [llength [timed_arrivals $flop_pins]]}]
+    puts [format "CTS root delay %d stages: tile flops' mean %.1f ps, partitions' mean %.1f ps" $stages $mean $target]
+    if {$mean > $target - 12.0 || $stages >= 16} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $delay_master clkdelay_$stages]
+    set net [odb::dbNet_create $block clkdelay_${stages}_out]
+    $net setSigType CLOCK
+    foreach iterm $tree_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set feed_net $net
+    incr stages
+  }
+  detailed_placement
+}
 
 # REGISTER FILE CLOCKS ON THE TREE
 # Each register file gets a buffer beside its clock pins and a feeder buffer
@@ -77,7 +215,7 @@ while {[llength $frontier]} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match clktrunk* [$inst getName]]} {
       lappend frontier [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
   }
@@ -86,7 +224,6 @@ if {![dict size $taps]} {
   error "the ungated clock tree has no buffered net"
 }
 
-set dbu [$block getDbUnitsPerMicron]
 set regfile_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clearance [expr {round(3.0 * $dbu)}]
 set regfiles {}
@@ -136,12 +273,7 @@ dict for {macro pins} $regfiles {
 }
 
 estimate_parasitics -placement
-set flop_arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {![string match */?clk [get_full_name $pin]]} {
-    lappend flop_arrivals [get_property $pin arrival_max_rise]
-  }
-}
+set flop_arrivals [timed_arrivals $flop_pins]
 set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
 puts [format "CTS register file clocks aimed at %.1f ps, the flops' mean" $target]
 
@@ -161,7 +293,8 @@ for {set trial 0} {$trial < $trials} {incr trial} {
   estimate_parasitics -placement
   foreach entry $regfile_buffers {
     lassign $entry macro feeder
-    set arrival [get_property [get_pins [$macro getName]/wclk] arrival_max_rise]
+    set pin_name [[[lindex [dict get $regfiles $macro] 0] getMTerm] getName]
+    set arrival [get_property [get_pins [$macro getName]/$pin_name] arrival_max_rise]
     set tap [[$feeder findITerm A] getNet]
     if {![dict exists $best $macro] || abs($arrival - $target) < abs([lindex [dict get $best $macro] 0] - $target)} {
       dict set best $macro [list $arrival $tap]

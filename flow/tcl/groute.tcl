@@ -12,15 +12,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # LAYERS
-# The partition routes on M2 to M6 and leaves M7 to the tile. The multiplier
+# The partition routes on M2 to M6 and leaves M7 to the tile, which routes on
+# M2 to M7. The multiplier
 # XOR trees crowd M2 and M3, so those two keep more of their tracks in hand and
 # the long nets are pushed up to M4 to M6, which also spares detailed routing.
 # With 0.20 above M3, the pin band on the east edge overflowed on every layer
 # while the core stayed clear, so the upper layers keep less in hand.
-set_routing_layers -signal M2-M6 -clock M4-M6
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M6 0.10
+set_global_routing_layer_adjustment M4-$top_signal_layer 0.10
 
 # GLOBAL ROUTE
 # Overflow is kept and reported instead of stopping the stage, so that the
@@ -30,6 +31,22 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt -allow_con
 # TIMING
 estimate_parasitics -global_routing
 report_insertion $report "GROUTE"
+report_slack $report "GROUTE func, before repair:"
+
+# REPAIR
+# Setup, then hold with the tree's 10 ps margin, on global-route parasitics.
+# The moved and added cells are then legalized and their nets routed again
+# incrementally. Repair with incremental routing already open took over
+# 20 minutes without finishing its first hold pass.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_final.rpt
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
 report_slack $report "GROUTE func:"
 report_utilization $report "GROUTE"
 close $report

@@ -65,6 +65,10 @@ foreach corner $corners {
 # synthesis was kept from. Each stage applies them once its design is linked.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# ROUTING LAYERS
+# The partition keeps M7 and above for the tile.
+set top_signal_layer [expr {$level eq "afft_coset" ? "M6" : "M7"}]
+
 # STAGE TIMER
 proc stage_done {stage} {
   global stage_start build_dir

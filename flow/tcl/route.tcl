@@ -1,0 +1,46 @@
+read_db $::env(BUILD_DIR)/groute.odb
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/stage_reports.tcl
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# FILL
+# Fillers and decaps of the first Vt close every row before detailed routing,
+# so the router sees their shapes.
+set fill_masters {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_masters ${name}_ASAP7_75t_L
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
+  -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+  -or_seed 1 -or_k 1 -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check finds nothing
+# to repair. It runs so that the log shows it.
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+set report [open $build_dir/route_report.txt w]
+set drc_count 0
+if {[file exists $build_dir/route_drc.rpt]} {
+  set stream [open $build_dir/route_drc.rpt]
+  foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr drc_count
+    }
+  }
+  close $stream
+}
+puts $report "ROUTE detailed route violations $drc_count"
+puts "ROUTE detailed route violations $drc_count"
+close $report
+
+write_db $build_dir/route.odb
+stage_done route
