@@ -109,6 +109,13 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports presetn]
 # Its edges are unrelated to pclk, so no hold check applies.
 set_false_path -hold -from [get_ports presetn]
 
+# The flow leaves test_mode free, which opens the resets' test-mode bypass to
+# the port gates. Those port-to-port paths get the shift mode's bound there,
+# so that repair does not chase a path that the functional mode disables.
+if {[info exists ::env(SDC_FREE_TEST)] && $::env(SDC_FREE_TEST)} {
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n presetn}] -to [all_outputs]
+}
+
 # CLOCK CROSSINGS
 # Core to APB: status and the acknowledge enter two-flop synchronizers, and the
 # acknowledge's data is held until the handshake samples it. One core period

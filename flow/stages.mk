@@ -10,6 +10,9 @@
 
 OPENROAD ?= openroad
 THREADS ?= 4
+# The tile's detailed route runs on eight threads; results repeat only at a
+# fixed count, so it is pinned here.
+TILE_ROUTE_THREADS ?= 8
 TCL = flow/tcl
 COMMON_TCL = $(TCL)/setup.tcl
 
@@ -31,12 +34,12 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run_stage LEVEL, STAGE, SCRIPT, extra environment
+# run_stage LEVEL, STAGE, SCRIPT, extra environment, threads if not THREADS
 define run_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)
 	@echo "$(1) $(2): log in $(BUILD_ROOT)/$(1)/$(2).log"
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $(4) /usr/bin/time -f "STAGE TIME %e s" \
-		$(OPENROAD) -threads $(THREADS) -no_init -exit $(TCL)/$(3) > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
+		$(OPENROAD) -threads $(or $(5),$(THREADS)) -no_init -exit $(TCL)/$(3) > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
 		|| { tail -20 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
 	@grep -E "^(FLOORPLAN|PDN|PLACE|SCAN|STAGE)" $(BUILD_ROOT)/$(1)/$(2).log
 endef
@@ -81,12 +84,12 @@ $(COSET)/place.odb: $(COSET)/place.stamp $(COSET)/pdn.odb
 	$(call run_stage,afft_coset,place,place.tcl,$(COSET_ENV) SDC_FREE_TEST=1)
 	$(call place_timing,afft_coset,$(COSET_ENV))
 
-# The views come from the routed partition, or from the placed one when
-# COSET_VIEW_SOURCE=place, so that the tile can be judged before the partition
-# is routed (as in CI). Each corner is written in a session of its own. The
+# The views come from the routed partition, or from the placed or globally
+# routed one when COSET_VIEW_SOURCE is place or groute, so that the tile can
+# be judged or tried before the partition is routed (CI uses place). Each corner is written in a session of its own. The
 # typical view serves power analysis at the tile.
 COSET_VIEW_SOURCE ?= final
-COSET_VIEW_STAGE = $(if $(filter final,$(COSET_VIEW_SOURCE)),finish,place)
+COSET_VIEW_STAGE = $(if $(filter final,$(COSET_VIEW_SOURCE)),finish,$(COSET_VIEW_SOURCE))
 
 $(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(COSET)/$(COSET_VIEW_STAGE).stamp FORCE
 	$(hash_inputs)
@@ -160,9 +163,15 @@ $(COSET)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(COSET)/groute.stamp FORCE
 $(COSET)/route.odb: $(COSET)/route.stamp $(COSET)/groute.odb
 	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV))
 
-$(COSET)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(COSET)/route.stamp FORCE
+# The router's last violations are mended by routing their nets again.
+$(COSET)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(COSET)/route.stamp FORCE
 	$(hash_inputs)
-$(COSET)/final.odb: $(COSET)/finish.stamp $(COSET)/route.odb
+$(COSET)/eco.odb: $(COSET)/eco.stamp $(COSET)/route.odb
+	$(call run_stage,afft_coset,eco,eco.tcl,$(COSET_ENV))
+
+$(COSET)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(COSET)/eco.stamp FORCE
+	$(hash_inputs)
+$(COSET)/final.odb: $(COSET)/finish.stamp $(COSET)/eco.odb
 	$(call run_stage,afft_coset,finish,finish.tcl,$(COSET_ENV))
 	@cat $(COSET)/final_report.txt
 
@@ -204,7 +213,7 @@ route-afft_tile: $(TILE)/route.odb
 finish-afft_tile: $(TILE)/final.odb
 gds-afft_tile: $(TILE)/final.gds
 
-COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final_report.txt,cts_report.txt)
+COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final,$(if $(filter groute,$(COSET_VIEW_SOURCE)),groute,cts))_report.txt
 
 $(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
 		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/place.stamp $(COSET_INSERTION_REPORT) FORCE
@@ -227,11 +236,17 @@ $(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
 $(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE
 	$(hash_inputs)
 $(TILE)/route.odb: $(TILE)/route.stamp $(TILE)/groute.odb
-	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV))
+	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV),$(TILE_ROUTE_THREADS))
 
-$(TILE)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(TILE)/route.stamp FORCE
+# The router's last violations are mended by routing their nets again.
+$(TILE)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(TILE)/route.stamp FORCE
 	$(hash_inputs)
-$(TILE)/final.odb: $(TILE)/finish.stamp $(TILE)/route.odb
+$(TILE)/eco.odb: $(TILE)/eco.stamp $(TILE)/route.odb
+	$(call run_stage,afft_tile,eco,eco.tcl,$(TILE_ENV))
+
+$(TILE)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(TILE)/eco.stamp FORCE
+	$(hash_inputs)
+$(TILE)/final.odb: $(TILE)/finish.stamp $(TILE)/eco.odb
 	$(call run_stage,afft_tile,finish,finish.tcl,$(TILE_ENV))
 	@cat $(TILE)/final_report.txt
 

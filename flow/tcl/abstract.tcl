@@ -2,14 +2,21 @@ set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "plac
 read_db $::env(BUILD_DIR)/$source.odb
 source [file dirname [info script]]/setup.tcl
 source $platform_dir/setRC.tcl
-if {$source eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/abstract_$corners.spef
-  read_spef $build_dir/abstract_$corners.spef
-  set ::clock_tree_built 1
-} else {
-  estimate_parasitics -placement
+switch $source {
+  final {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/abstract_$corners.spef
+    read_spef $build_dir/abstract_$corners.spef
+    set ::clock_tree_built 1
+  }
+  groute {
+    estimate_parasitics -global_routing
+    set ::clock_tree_built 1
+  }
+  default {
+    estimate_parasitics -placement
+  }
 }
 read_sdc $::env(SDC)
 

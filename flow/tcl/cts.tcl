@@ -102,9 +102,12 @@ proc timed_arrivals {pins} {
 # PARTITION TRUNK
 # At the tile, the partitions' clock pins hang on a trunk of their own, which
 # runs from the port east along the strip's north side to the foot of the
-# spine, then splits: one buffer feeds both south pins, and one in each spine
-# lane feeds a north pin. The buffers sit on fixed points of the floorplan and
-# are legalized with the rest.
+# spine. There it feeds a buffer beside each south clock pin, because a pin
+# loads about 19 fF, and a buffer in each spine lane, which drives a north
+# pin. Buffers stand about 90 um apart, so each clock pin is four buffers from
+# the port. With one more buffer below the keep-out and one beside each north
+# pin, those pins were clocked 75 ps after the south ones. The buffers sit on
+# fixed points of the floorplan and are legalized with the rest.
 set dbu [$block getDbUnitsPerMicron]
 proc add_clock_buffer {name master_name x y input_net} {
   global block dbu
@@ -121,21 +124,21 @@ set port_net [[$block findBTerm clk] getNet]
 if {[llength $partition_clock_pins]} {
   set trunk_buffer BUFx12f_ASAP7_75t_L
   set net [add_clock_buffer clktrunk_0 $trunk_buffer 2.0 85.0 $port_net]
-  set net [add_clock_buffer clktrunk_1 $trunk_buffer 62.0 85.0 $net]
-  set net [add_clock_buffer clktrunk_2 $trunk_buffer 124.0 85.0 $net]
-  set foot [add_clock_buffer clktrunk_3 $trunk_buffer 186.0 88.0 $net]
-  set south [add_clock_buffer clktrunk_south $trunk_buffer 186.0 100.0 $foot]
-  set north_west [add_clock_buffer clktrunk_north_west $trunk_buffer 162.0 190.0 $foot]
-  set north_east [add_clock_buffer clktrunk_north_east $trunk_buffer 210.0 190.0 $foot]
+  set net [add_clock_buffer clktrunk_1 $trunk_buffer 94.0 85.0 $net]
+  set foot [add_clock_buffer clktrunk_2 $trunk_buffer 186.0 88.0 $net]
+  set lane_west [add_clock_buffer clktrunk_lane_west $trunk_buffer 162.0 165.0 $foot]
+  set lane_east [add_clock_buffer clktrunk_lane_east $trunk_buffer 210.0 165.0 $foot]
   foreach iterm $partition_clock_pins {
     set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    if {$y < 150 * $dbu} {
-      $iterm connect $south
-    } elseif {$x < 186 * $dbu} {
-      $iterm connect $north_west
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set side [expr {$pin_x < 186.0 ? -1 : 1}]
+    if {$pin_y > 150.0} {
+      $iterm connect [expr {$side < 0 ? $lane_west : $lane_east}]
     } else {
-      $iterm connect $north_east
+      set name clktrunk_[string map {. _} [$inst getName]]
+      $iterm connect [add_clock_buffer $name $trunk_buffer [expr {$pin_x - $side * 4.0}] $pin_y $foot]
     }
   }
   detailed_placement

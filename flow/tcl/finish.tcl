@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/stage_reports.tcl
 source $platform_dir/setRC.tcl

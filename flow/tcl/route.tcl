@@ -7,19 +7,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # FILL
-# Fillers and decaps of the first Vt close every row before detailed routing,
-# so the router sees their shapes.
+# Fillers and decaps close every row before detailed routing, so the router
+# sees their shapes. Each gap takes the Vt of its neighbours, so every Vt in
+# use needs its own.
 set fill_masters {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${name}_ASAP7_75t_L
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -or_seed 1 -or_k 1 -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 
 # ANTENNAS

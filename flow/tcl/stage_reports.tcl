@@ -26,20 +26,36 @@ proc report_utilization {report tag} {
 }
 
 # CLOCK INSERTION
-# Late arrival at every flop and register file clock pin, measured from the
-# partition's clock pin. Spread of those arrivals is the skew the tile budgets.
+# Late arrival at every flop and memory clock pin on clk, measured from the
+# level's clock port, after the port's own driver. Spread of those arrivals is the skew the tile budgets.
+# At the tile the partitions' clock pins are left out, since their sinks lie
+# inside, and flat timing measures them.
 proc report_insertion {report tag} {
   sta::worst_slack_cmd max
   set sinks [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    dict set sinks [get_full_name $pin] $pin
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "afft_coset"} {
+      dict set sinks [get_full_name $pin] $pin
+    }
   }
-  foreach pin [get_pins -hierarchical {*/rclk */wclk}] {
-    dict set sinks [get_full_name $pin] $pin
+  foreach pin [get_pins -hierarchical {*/rclk */wclk */clk}] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  # The SDC's driver on the clock port stands for the tile's trunk, so its
+  # delay is taken off: arrivals count from the earliest pin on the port's net.
+  set origin {}
+  foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$origin eq "" || $arrival < $origin} {
+      set origin $arrival
+    }
   }
   set arrivals {}
   dict for {name pin} $sinks {
-    lappend arrivals [list [get_property $pin arrival_max_rise] $name]
+    lappend arrivals [list [expr {[get_property $pin arrival_max_rise] - $origin}] $name]
   }
   set arrivals [lsort -real -index 0 $arrivals]
   set total 0.0
@@ -53,8 +69,8 @@ proc report_insertion {report tag} {
       $tag [llength $arrivals] $earliest $latest [expr {$total / [llength $arrivals]}] [expr {$latest - $earliest}]] \
     [format "%s   earliest %s, latest %s" $tag $earliest_pin $latest_pin]]
   foreach name [lsort [dict keys $sinks]] {
-    if {[string match */?clk $name]} {
-      lappend lines [format "%s   register file %s %.1f ps" $tag $name [get_property [dict get $sinks $name] arrival_max_rise]]
+    if {[string match fake* [get_property [get_cells -of_objects [dict get $sinks $name]] ref_name]]} {
+      lappend lines [format "%s   memory %s %.1f ps" $tag $name [expr {[get_property [dict get $sinks $name] arrival_max_rise] - $origin}]]
     }
   }
   foreach line $lines {
