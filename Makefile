@@ -86,6 +86,14 @@ handoff: build/afft_tile/final.gds views-afft_tile
 	cp views/thermal_voltage_sensor.lef views/thermal_voltage_sensor_*.lib models/thermal_voltage_sensor_model.sv $(HANDOFF)/thermal_voltage_sensor/
 	ls -l $(HANDOFF)/*
 
+# PICTURES OF THE ROUTED LEVELS
+picture:
+	for level in afft_coset afft_tile; do \
+		env BUILD_DIR=build/$$level PICTURE=runs/$${level}_final.png QT_QPA_PLATFORM=offscreen \
+			openroad -no_init -exit flow/tcl/picture.tcl > build/$$level/picture.log 2>&1 \
+			|| { tail -5 build/$$level/picture.log; exit 1; }; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement of the partition; the tile is judged
 # on its synthesized netlist.

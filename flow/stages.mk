@@ -10,9 +10,9 @@
 
 OPENROAD ?= openroad
 THREADS ?= 4
-# The tile's detailed route runs on eight threads; results repeat only at a
-# fixed count, so it is pinned here.
-TILE_ROUTE_THREADS ?= 8
+# Detailed routing runs on eight threads; results repeat only at a fixed
+# count, so it is pinned here.
+ROUTE_THREADS ?= 8
 TCL = flow/tcl
 COMMON_TCL = $(TCL)/setup.tcl
 
@@ -161,13 +161,13 @@ gds-afft_coset: $(COSET)/final.gds
 $(COSET)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(COSET)/groute.stamp FORCE
 	$(hash_inputs)
 $(COSET)/route.odb: $(COSET)/route.stamp $(COSET)/groute.odb
-	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV))
+	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV),$(ROUTE_THREADS))
 
 # The router's last violations are mended by routing their nets again.
 $(COSET)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(COSET)/route.stamp FORCE
 	$(hash_inputs)
 $(COSET)/eco.odb: $(COSET)/eco.stamp $(COSET)/route.odb
-	$(call run_stage,afft_coset,eco,eco.tcl,$(COSET_ENV))
+	$(call run_stage,afft_coset,eco,eco.tcl,$(COSET_ENV),$(ROUTE_THREADS))
 
 $(COSET)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(COSET)/eco.stamp FORCE
 	$(hash_inputs)
@@ -186,8 +186,14 @@ place-afft_tile: $(TILE)/place.odb
 TILE_VIEWS = $(PARTITION_VIEWS)/afft_coset.lef $(SENSOR_VIEWS)/thermal_voltage_sensor.lef \
 	$(SENSOR_VIEWS)/thermal_voltage_sensor_ss.lib $(SENSOR_VIEWS)/thermal_voltage_sensor_ff.lib
 
+# The floorplan and grid read only the partition's LEF, which obstructs M1 to
+# M6 whole at every stage the views come from. Placement and everything after
+# it time the partition by its Liberty views.
+PARTITION_LIBS = $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/afft_coset_$(corner).lib)
+$(PARTITION_LIBS): $(PARTITION_VIEWS)/afft_coset.lef ;
+
 $(TILE)/floorplan.stamp: $(COMMON_TCL) $(TCL)/tile_floorplan.tcl $(TCL)/scan_swap.tcl $(TILE_NETLIST) \
-		$(TILE_VIEWS) $(COSET)/abstract.stamp FORCE
+		$(TILE_VIEWS) FORCE
 	$(hash_inputs)
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
 	$(call run_stage,afft_tile,floorplan,tile_floorplan.tcl,$(TILE_ENV))
@@ -198,7 +204,7 @@ $(TILE)/pdn.odb: $(TILE)/pdn.stamp $(TILE)/floorplan.odb
 	$(call run_stage,afft_tile,pdn,tile_pdn.tcl,$(TILE_ENV))
 
 $(TILE)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TCL)/scan_stitch.tcl \
-		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/pdn.stamp FORCE
+		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/pdn.stamp $(PARTITION_LIBS) FORCE
 	$(hash_inputs)
 $(TILE)/place.odb: $(TILE)/place.stamp $(TILE)/pdn.odb
 	$(call run_stage,afft_tile,place,place.tcl,$(TILE_ENV) SDC_FREE_TEST=1)
@@ -215,7 +221,7 @@ gds-afft_tile: $(TILE)/final.gds
 
 COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final,$(if $(filter groute,$(COSET_VIEW_SOURCE)),groute,cts))_report.txt
 
-$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
+$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/tile_trunk.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
 		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/place.stamp $(COSET_INSERTION_REPORT) FORCE
 	$(hash_inputs)
 $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
@@ -236,13 +242,13 @@ $(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
 $(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE
 	$(hash_inputs)
 $(TILE)/route.odb: $(TILE)/route.stamp $(TILE)/groute.odb
-	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV),$(TILE_ROUTE_THREADS))
+	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV),$(ROUTE_THREADS))
 
 # The router's last violations are mended by routing their nets again.
 $(TILE)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(TILE)/route.stamp FORCE
 	$(hash_inputs)
 $(TILE)/eco.odb: $(TILE)/eco.stamp $(TILE)/route.odb
-	$(call run_stage,afft_tile,eco,eco.tcl,$(TILE_ENV))
+	$(call run_stage,afft_tile,eco,eco.tcl,$(TILE_ENV),$(ROUTE_THREADS))
 
 $(TILE)/finish.stamp: $(COMMON_TCL) $(TCL)/finish.tcl $(TCL)/stage_reports.tcl $(TILE)/eco.stamp FORCE
 	$(hash_inputs)

@@ -40,7 +40,7 @@ if {[dict size $nets]} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed 1 -or_k 1 -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/eco_drc.rpt -or_seed 1 -or_k 1 -droute_end_iter 20 -verbose 1
 }
 
 set drc_count 0
