@@ -41,7 +41,7 @@ mutants: mutants-afft_tile mutants-afft_coset
 early-afft_coset: build/afft_coset/place.odb
 	signoff run signoff/afft_coset.toml --early build/afft_coset/place.odb -j $(SIGNOFF_CORES) --out build/signoff/afft_coset.early
 
-early-afft_tile: build/afft_tile/synth/1_synth.v abstract-afft_coset build/afft_tile/pdn.odb
+early-afft_tile: build/afft_tile/synth/1_synth.v abstract-afft_coset
 	signoff run signoff/afft_tile.toml --early build/afft_tile/synth/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.early
 
 early: early-afft_coset early-afft_tile

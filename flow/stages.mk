@@ -202,6 +202,8 @@ $(TILE)/pdn.stamp: $(COMMON_TCL) $(TCL)/tile_pdn.tcl $(TILE)/floorplan.stamp FOR
 	$(hash_inputs)
 $(TILE)/pdn.odb: $(TILE)/pdn.stamp $(TILE)/floorplan.odb
 	$(call run_stage,afft_tile,pdn,tile_pdn.tcl,$(TILE_ENV))
+	@cmp -s $(TILE)/bumps.toml signoff/afft_tile.bumps.toml \
+		|| { echo "the bump plan differs from signoff/afft_tile.bumps.toml"; rm -f $@; exit 1; }
 
 $(TILE)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TCL)/scan_stitch.tcl \
 		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/pdn.stamp $(PARTITION_LIBS) FORCE

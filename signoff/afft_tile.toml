@@ -1,5 +1,5 @@
-# The bump plan is written by the tile's power grid stage
-include = ["signoff/afft_tile.limits.toml", "build/afft_tile/bumps.toml"]
+# The bump plan is written by the tile's power grid stage, which checks that it matches
+include = ["signoff/afft_tile.limits.toml", "signoff/afft_tile.bumps.toml"]
 design = "designs/afft_tile.json"
 patience = 8
 
