@@ -13,6 +13,11 @@ THREADS ?= 4
 # Detailed routing runs on eight threads; results repeat only at a fixed
 # count, so it is pinned here.
 ROUTE_THREADS ?= 8
+# Detailed routing iterations. The tile's global route leaves about 4,800
+# overflow in the strip (run T3), where no route converges, so its first pass
+# stops early and measures what is left.
+COSET_ROUTE_ITERATIONS ?= 30
+TILE_ROUTE_ITERATIONS ?= 8
 TCL = flow/tcl
 COMMON_TCL = $(TCL)/setup.tcl
 
@@ -161,7 +166,7 @@ gds-afft_coset: $(COSET)/final.gds
 $(COSET)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(COSET)/groute.stamp FORCE
 	$(hash_inputs)
 $(COSET)/route.odb: $(COSET)/route.stamp $(COSET)/groute.odb
-	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV),$(ROUTE_THREADS))
+	$(call run_stage,afft_coset,route,route.tcl,$(COSET_ENV) ROUTE_ITERATIONS=$(COSET_ROUTE_ITERATIONS),$(ROUTE_THREADS))
 
 # The router's last violations are mended by routing their nets again.
 $(COSET)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(COSET)/route.stamp FORCE
@@ -237,14 +242,17 @@ $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
 
 $(TILE)/groute.stamp: $(COMMON_TCL) $(TCL)/groute.tcl $(TCL)/stage_reports.tcl $(TILE)/cts.stamp FORCE
 	$(hash_inputs)
+# The tile's global route overflows in the strip (run T3), which bends its
+# clock tree, and hold repair on those parasitics did not finish its first
+# pass in 15 minutes. Repair waits until the strip routes.
 $(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
-	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV))
+	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV) GROUTE_REPAIR=0)
 	@cat $(TILE)/groute_report.txt
 
 $(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE
 	$(hash_inputs)
 $(TILE)/route.odb: $(TILE)/route.stamp $(TILE)/groute.odb
-	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV),$(ROUTE_THREADS))
+	$(call run_stage,afft_tile,route,route.tcl,$(TILE_ENV) ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS),$(ROUTE_THREADS))
 
 # The router's last violations are mended by routing their nets again.
 $(TILE)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(TILE)/route.stamp FORCE

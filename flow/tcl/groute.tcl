@@ -38,13 +38,16 @@ report_slack $report "GROUTE func, before repair:"
 # The moved and added cells are then legalized and their nets routed again
 # incrementally. Repair with incremental routing already open took over
 # 20 minutes without finishing its first hold pass.
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_final.rpt
-global_connect
-check_placement -verbose
+# GROUTE_REPAIR=0 skips it, for a level whose global route still overflows.
+if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/groute_congestion_final.rpt
+  global_connect
+  check_placement -verbose
+}
 
 estimate_parasitics -global_routing
 report_slack $report "GROUTE func:"

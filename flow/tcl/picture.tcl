@@ -3,13 +3,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PICTURE
-# Routed levels are drawn without supply nets and fill, at about 5 pixels per
+# Routed levels are drawn without supply nets, at about 5 pixels per
 # micron, and averaged down to about 400 pixels wide in KLayout's pixel buffer.
 set full_size $::env(BUILD_DIR)/final_full.png
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set shrink [expr {max(1, round($die_width * 5 / 400))}]
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} $full_size
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $full_size
 set downscale {
 import sys
 import klayout.lay as lay

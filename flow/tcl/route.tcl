@@ -21,12 +21,13 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-# Thirty iterations. The partition's first route came down to 19 markers by
-# the 30th and sat at 15 from the 34th, with a single stubborn-tile iteration
-# then taking about an hour, so what is left goes to the ECO stage.
+# Iterations are capped (ROUTE_ITERATIONS). The partition's first route came
+# down to 19 markers by the 30th and sat at 15 from the 34th, with a single
+# stubborn-tile iteration then taking about an hour, so what is left goes to
+# the ECO stage.
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 detailed_route -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -or_seed 1 -or_k 1 -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+  -or_seed 1 -or_k 1 -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check finds nothing
