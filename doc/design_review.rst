@@ -33,7 +33,10 @@ script that covers the row once it exists, and says "planned" before that.
        static nets.
      - Gate-level run from an all-ones start, and scan shift simulation
        through all 21 chains.
-     - planned
+     - ``make own-scan_shift`` (checks/scan_shift) on the final netlists:
+       the partition's 4 chains flush (run P4); the tile's 21 wait for its final
+       netlist. Gate-level run: sign-off ``gatesim`` stops at the first clock
+       edge on an RTL assertion evaluated before reset (open).
    * - DR-2
      - A 40 um bump checkerboard puts 11 mW on each bump at 3.5 W/mm^2
        (6.4 mW at 2 W/mm^2). Scaled from 1.3% at 4 mW per bump, that is
@@ -43,7 +46,9 @@ script that covers the row once it exists, and says "planned" before that.
        3.5 W/mm^2, fixed from the first workload power. VDDA gets a bump of
        its own.
      - Tile IR drop in sign-off, with the supply sources at the bump points.
-     - planned
+     - sign-off ``ir`` with the bump plan as sources, and ``make own-ir``
+       for the per-rail shares and power per bump: open, the tile is not
+       routed (run T3)
    * - DR-3
      - The broadcast has no ready. With ``out_tready`` low for 10 cycles
        late in a drain, the next row's load overwrites the coset's last
@@ -85,7 +90,9 @@ script that covers the row once it exists, and says "planned" before that.
        nets.
      - Top global route with the partition abstract, overflow read in the
        lanes. Floorplan check of pin sides and tracks.
-     - ``tests/check_floorplan.tcl``, global route planned
+     - ``tests/check_floorplan.tcl`` passes. Tile global route (run T3):
+       4,808 overflow, nearly all in the strip west of the spine (x 100 to
+       160 um), little in the lanes; see the run record.
    * - DR-7
      - Every strap was kept off the sensor and M1 to M7 were blocked over it,
        so its VSS pin on M7 had no path. LVS and the supply check fail.
@@ -94,7 +101,8 @@ script that covers the row once it exists, and says "planned" before that.
        sensor and drops onto its M7 pin, and the keep-out applies to signal
        nets only.
      - Tile LVS, and the unconnected-supply check in CI.
-     - planned
+     - sign-off ``grid`` and ``lvs`` at the tile: open, the tile is not routed
+       (run T3)
    * - DR-8
      - ``rst_n`` falls between edges and the registered reset tree reaches
        ``in_tready`` one or more edges later, so a beat is accepted and then
@@ -141,7 +149,8 @@ script that covers the row once it exists, and says "planned" before that.
      - Own models with the Liberty pin names, plain overwrite, and X on a
        read of the word being written.
      - Model testbench, then the tile testbench on netlists.
-     - ``tests/sram_model_tb.sv``, netlist runs planned
+     - ``tests/sram_model_tb.sv`` passes; sign-off ``gatesim`` on the final
+       netlists stops on an RTL assertion before reset (open, run P4)
    * - DR-13
      - A 110 um pitch between south and north copies is not a multiple of
        0.192 um, so one copy's pins miss the M4 and M6 tracks, and snapping
@@ -151,7 +160,9 @@ script that covers the row once it exists, and says "planned" before that.
        after snapping (11.952 um with the outline of R3-1, whose die is
        305.04 um tall).
      - Floorplan check of pins on track and the channel width.
-     - ``tests/check_floorplan.tcl``
+     - ``tests/check_floorplan.tcl`` at placement and ``make
+       own-utilization``: partition pins on track and channels of 11.952 um
+       pass on the routed partition and the globally routed tile
    * - R2-1
      - Stream port delays were given without clock latency. A neighbour
        paced to our insertion delay launches about 550 ps after our ``clk``

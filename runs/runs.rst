@@ -5,8 +5,7 @@ Every run that decided something, in order. Slack is the worst setup slack
 at the slow corner (SS, 0.63 V, 100 C) in the func mode with the mode's own
 SDC, ideal clocks and placement parasitics; hold is the worst hold slack at
 the fast corner, with ideal clocks before the tree and propagated clocks
-after it. No run has reached global routing
-beyond global routing, so DRC counts are not available.
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +87,31 @@ beyond global routing, so DRC counts are not available.
      - not run
      - 5,905
      - coset_tree.rst
+   * - P4
+     - 905c2c8
+     - afft_coset
+     - detailed route, GDS, sign-off
+     - met
+     - 0
+     - -7.1
+     - 89
+     - 19 router markers
+     - 5,925
+     - first_pass.rst
+   * - T3
+     - 905c2c8
+     - afft_tile
+     - global route
+     - -463.6
+     - -987.2
+     - -155.3
+     - 4,808
+     - not routed
+     - 9,025 after the tree
+     - first_pass.rst
+
+From P4 on, slack after the tree is read with propagated clocks, and P4's
+figures are the sign-off run's.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
 ran with scan_en and test_mode free, as the placement repair does; their

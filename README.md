@@ -9,87 +9,119 @@ hardened partitions, and each partition evaluates the row on its own coset of
 voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 1.0 GHz at the slow corner.
 
-![Tile after placement (run T2)](runs/afft_tile_place.png)
+![Partition after routing (run P4)](runs/afft_coset_final.png)
 
-The picture is the placed tile of run T2 (commit fbcb0e8): four partitions
-(drawn as their abstracts) around the spine, the sensor and its keep-out in
-the middle, the Taylor engine and four 256 x 256 SRAMs in the south strip.
-The placed partition is in runs/afft_coset_place.png.
+The picture is the routed partition of run P4 (commit 905c2c8): eight
+register-file banks in pairs along the north and south edges, the twiddle
+table beside the last south bank, the butterfly logic between them and the
+pin band at the south end of the east edge. The placed tile of run T2 is in
+runs/afft_tile_place.png.
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched and
-placed, and the partition has a first clock tree and global route (run P3).
-Detailed routing, GDS and the full sign-off run are still to come, so every
-layout, timing and deck check is open (signoff/pending).
+**Status: not signed off.** The partition has been routed to GDS and through a full
+`signoff run` in both modes (run P4): setup is met at every corner, and the
+open items are one hold endpoint at -7.1 ps, 19 router markers in the pin
+band (one a short to VSS), clock slew on 7 sinks, data slew on 5 pins and the
+gate-level runs, which stop on an RTL assertion at the first clock edge from
+a random start. The tile has its clock tree and global route (run T3) but
+does not route: its strip overflows by 4,808 at global route, so the tile's
+sign-off run, flat timing and the tile-level own checks are still open.
+Coverage is 100% of lines and branches at both levels and runs in CI from
+the RTL freeze (commit a4fc6b0).
 
 ## Targets
 
-Figures from commit 06bec71 for the bench, mutants and coverage (the RTL
-and bench of da53bf2, with the partition bench added), fbcb0e8 for synthesis
-and placement (runs S1, P2 and T2 in runs/runs.rst) and 06bec71 for the
-partition's tree and global route (run P3).
+Figures from commit 905c2c8: the partition's full sign-off run of P4,
+the tile's run T3 (runs/first_pass.rst) and CI for the bench, coverage and
+mutants.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 | met |
-| core clock at SS, setup, partition | 1.0 GHz | +137.9 ps placed, ideal clocks | open: not routed |
-| core clock at SS, setup, tile (clk and pclk) | 1.0 GHz, 200 MHz | +18.1 ps placed, ideal clocks | open: not routed |
-| hold at FF | 0 ps | -13.1 ps (partition), -12.5 ps (tile) before hold repair | open |
-| shift mode at SS | 100 MHz | +1,688 ps (partition), +460 ps (tile) placed | open: not routed |
-| clock insertion, port to any sink | at most 595 ps | partition pin to sink 290 to 363 ps after its tree (P3), against its 270 ps share; no tile tree yet | open: missed in the partition |
-| clock skew | at most 100 ps | 72.9 ps spread in the partition (P3) | open: no tile tree yet |
-| partition after tree, func | setup and hold met | +61.5 ps setup, +10.0 ps hold (P3); -1.4 ps and -27.6 ps at global route, 234 overflow | open |
-| SLVT share | at most 35% | 0% (LVT and RVT only) | open: judged on the final netlist |
-| static IR drop per rail | 1.5% tile, 0.5% partition | not run | open |
+| core clock at SS, setup, partition | 1.0 GHz | met at every corner in sign-off (routed, extracted) | met |
+| core clock at SS, setup, tile | 1.0 GHz, `pclk` 200 MHz | -463.6 ps at global route without repair (T3) | open: tile not routed |
+| hold at FF | 0 ps | partition -7.1 ps on 1 of 10,139 endpoints; tile -155.3 ps at global route | open |
+| shift mode, 100 MHz | met | partition setup met, hold as above | open |
+| clock insertion, port to any sink | at most 595 ps | partition pin to sink 256.5 to 328.3 ps; trunk to the pins 235 to 275 ps; tile flops 460 to 575 ps after the tree, 528 to 822 ps at global route | open: flat not measured |
+| clock skew | at most 100 ps | partition 71.8 ps; tile tree alone 114.8 ps | open: missed by the tile tree |
+| clock slew at TT | at most 60 ps | partition 82.4 ps on 7 of 4,703 sinks | open |
+| router markers and DRC | none | partition 19 markers, one M4 short to VSS | open |
+| SLVT share | at most 35% | 0% (partition routed, tile placed) | met so far |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition within sign-off's limit; own per-rail check not run | open |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| partition utilization | 48% final | 43.3% at placement, 47.5% after the tree and repair (P3) | open: judged on the final layout |
-| plain channels | at most 12 um | 11.952 um | met at placement |
+| partition utilization | 48% final | 47.69% (band 47.5% to below 48.5%) | met |
+| plain channels | at most 12 um | 11.952 um | met |
 | sensor keep-out | no cells, no signal shapes | no cells at placement | open: shapes after routing |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | met |
 | partition size | about 26,000 cells | 35,838 | recorded in runs/trial_synthesis.rst |
 | tile's own size | about 16,000 plus FIFO | 38,909 | recorded |
 | all levels | about 120,000 cells, 40 SRAMs | 182,216 standard cells, 40 SRAMs | recorded |
 
-Sign-off (`signoff run --only`): lock, design and bench pass at both levels;
-mutants pass at both levels (tile 30 of 30 and 19 of 20, partition 30 of 30
-and 18 of 20); line and branch coverage are 100% at both levels; the model's
-20 checks and the four-state reset simulation pass.
-
 ## What is open
 
-- Clock trees, hold repair, routing, GDS and the full sign-off at both levels
-  and in both modes, the flat timing across levels and the project's own
-  scripts for insertion and skew, IR drop per rail and the scan shift
-  simulation (signoff/pending lists every item).
+- The tile does not route. Its global route (run T3) leaves 4,808 overflow,
+  nearly all in the strip west of the spine (x 100 to 160 um, y 0 to 100
+  um), where the output FIFOs and the input stage sit between the row
+  buffer SRAMs and the Taylor engine and their nets cross the SRAMs on M6.
+  The detours bend the tile's clock tree (insertion 528 to 822 ps at global
+  route, against 460 to 575 ps after the tree). The strip's floorplan needs
+  rework before the tile can be routed, timed and signed off; until then
+  flat timing, flat insertion and skew, the tile's sign-off run, keep-out
+  wires, IR at the tile and power per bump stay open.
+- The partition's detailed route leaves 19 router markers in the south end
+  of its pin band (run P4), where pins, hold buffers and rails crowd M2 and
+  M3; rerouting those nets made it worse.
+- Clock insertion and skew. The partition's own tree spans 264 to 326 ps
+  from its pin at global route, against its 270 ps share; with the trunk
+  (235 to 275 ps at the pins, four BUFx12f from the port) the flat maximum
+  is near the 595 ps limit, and the tile's register tree alone spreads
+  115 ps, over the 100 ps skew limit.
 - The partition's workload power of all four copies is not compared yet; the
   partition's power is taken from `u_coset3`, whose twiddles are never zero.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
   which the partition's contract allows).
-- The partition's clock tree misses its 270 ps share of the insertion
-  limit, and its global route leaves 234 overflow in the pin band with a
-  hold miss of -27.6 ps (runs/coset_tree.rst).
-- Partition port budgets are still the flat 550 ps, not yet refined from the
+- RTL assertions in afft_coset fire before reset from a random start state;
+  no sign-off check runs them that way, but they are not yet gated on a
+  known reset.
+- Partition port budgets are still the flat 550 ps, not refined from the
   placed tile.
 - The die is 372.288 x 305.04 um instead of the plan's 360 x 298 um, because
   the partition needs more room for 48% final utilization (design review
   R3-1).
+- `make signoff` has not yet been run end to end from a clean checkout; the
+  figures here come from stages run one by one in one build folder.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
-read_slang), Verilator, Icarus Verilog, KLayout's Python module
-(`$PYTHON_EXE`), and Python 3 with NumPy. Only the ASAP7 kit is used.
+read_slang), the OpenSTA binary `sta` (flat timing), KLayout (GDS merge) and
+its Python module (`$PYTHON_EXE`), Verilator, Icarus Verilog, and Python 3
+with NumPy. Only the ASAP7 kit is used.
 
 ## Test command
 
     make test
 
 It runs the model checks, the four-state reset simulation, the sign-off bench
-at both levels with mutants, and the flow through placement of the partition
-with the floorplan and scan check and `signoff run --early` on both levels.
-`.ci/run` installs what is missing and calls it.
+and coverage at both levels with mutants, and the flow through placement of
+the partition with the floorplan and scan check and `signoff run --early` on
+both levels. `.ci/run` installs what is missing and calls it.
+
+    make signoff
+
+builds both levels from synthesis to GDS (partition first, then the tile
+against the routed partition's views), runs `signoff run` in full on each,
+then the project's own checks (`make own-checks`: four-state reset
+simulation, scan shift through all 21 chains, flat timing and flat clock
+insertion and skew across both levels, SLVT share, sensor keep-out,
+utilization, channels, pins on track, IR per rail and power per bump) and
+collects the hand-off views under build/handoff (`make handoff`). Each part
+runs even when an earlier one fails, and the target fails if any did.
+`make record` renews runs/signoff.csv. Thread counts are pinned in
+flow/stages.mk.
 
 ## Layout
 
@@ -100,6 +132,7 @@ with the floorplan and scan check and `signoff run --early` on both levels.
 | tb/ | the self-checking tile testbench |
 | model/ | Python reference model and generators |
 | tests/ | unit benches, the four-state simulation, the floorplan check; tests/cases/ holds generated vectors |
+| checks/ | the project's own sign-off scripts: scan shift, flat timing, insertion and skew, layout targets |
 | constraints/ | SDC per level and mode |
 | flow/ | synthesis configurations and the project's own Tcl stages |
 | views/ | sensor LEF and Liberty with their generators |
