@@ -76,6 +76,11 @@ mutants.
   (235 to 275 ps at the pins, four BUFx12f from the port) the flat maximum
   is near the 595 ps limit, and the tile's register tree alone spreads
   115 ps, over the 100 ps skew limit.
+- Power density. The partition's workload power in sign-off is 84.1 mW on
+  15,847 um^2 (5.3 W/mm^2), above the 3.5 W/mm^2 that set the bump pitch of
+  21.6 um. At that density a bump over a partition would feed about 4.9 mW
+  against the 3.5 mW of DR-2; the bump plan needs the tile's power before it
+  can be judged.
 - The partition's workload power of all four copies is not compared yet; the
   partition's power is taken from `u_coset3`, whose twiddles are never zero.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
