@@ -103,6 +103,13 @@ the Taylor stream's assertion is evaluated before the reset reaches it. The
 assertions need gating on a known reset, an RTL change that this report
 gives the reason for.
 
+The ``--record`` run failed 13 checks only on pending rows under which
+nothing failed any more. With those rows removed, a second run (no record)
+passed 20 checks, left gatesim, routing, drc, lvs, slack, clocks and
+electrical open, and failed ``record`` on the last stale row, whose figures
+matched runs/signoff.csv; that row is removed too, and no third run has
+confirmed the OPEN verdict.
+
 Tile trial (T3)
 ---------------
 
