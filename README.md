@@ -17,8 +17,8 @@ table beside the last south bank, the butterfly logic between them and the
 pin band at the south end of the east edge. The placed tile of run T2 is in
 runs/afft_tile_place.png.
 
-**Status: not signed off.** The partition has been routed to GDS and through a full
-`signoff run` in both modes (run P4): setup is met at every corner, and the
+**Status: not signed off.** The partition has been routed to GDS and
+through a full `signoff run` in both modes (run P4): setup is met at every corner, and the
 open items are one hold endpoint at -7.1 ps, 19 router markers in the pin
 band (one a short to VSS), clock slew on 7 sinks, data slew on 5 pins and the
 gate-level runs, which stop on an RTL assertion at the first clock edge from
@@ -29,9 +29,9 @@ Coverage is 100% of lines and branches at both levels and runs in CI from
 the RTL freeze (commit a4fc6b0). The partition's second full run (after
 the pending list was brought up to date) passed 20 checks with 7 open
 (gatesim, routing, drc, lvs, slack, clocks, electrical); its verdict was
-still SIGNOFF FAIL, on one stale pending row (``afft_coset:record``,
-whose figures now match runs/signoff.csv), which is removed in this commit
-and not yet confirmed by a rerun.
+still SIGNOFF FAIL, on one stale pending row (`afft_coset:record`, whose
+figures match runs/signoff.csv), which was removed afterwards (commit
+d103c2d); no rerun has confirmed the OPEN verdict yet.
 
 ## Targets
 
@@ -45,7 +45,7 @@ mutants.
 | core clock at SS, setup, partition | 1.0 GHz | met at every corner in sign-off (routed, extracted) | met |
 | core clock at SS, setup, tile | 1.0 GHz, `pclk` 200 MHz | -463.6 ps at global route without repair (T3) | open: tile not routed |
 | hold at FF | 0 ps | partition -7.1 ps on 1 of 10,139 endpoints; tile -155.3 ps at global route | open |
-| shift mode, 100 MHz | met | partition setup met, hold as above | open |
+| shift mode at SS | 100 MHz | partition setup met, hold as above | open |
 | clock insertion, port to any sink | at most 595 ps | partition pin to sink 256.5 to 328.3 ps; trunk to the pins 235 to 275 ps; tile flops 460 to 575 ps after the tree, 528 to 822 ps at global route | open: flat not measured |
 | clock skew | at most 100 ps | partition 71.8 ps; tile tree alone 114.8 ps | open: missed by the tile tree |
 | clock slew at TT | at most 60 ps | partition 82.4 ps on 7 of 4,703 sinks | open |
