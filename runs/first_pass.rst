@@ -107,8 +107,11 @@ The ``--record`` run failed 13 checks only on pending rows under which
 nothing failed any more. With those rows removed, a second run (no record)
 passed 20 checks, left gatesim, routing, drc, lvs, slack, clocks and
 electrical open, and failed ``record`` on the last stale row, whose figures
-matched runs/signoff.csv; that row is removed too, and no third run has
-confirmed the OPEN verdict.
+matched runs/signoff.csv. With that row removed too, a third run gave::
+
+   SIGNOFF OPEN afft_coset (not signed off): 21 passed; open: gatesim, routing, drc,
+   lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults
 
 Tile trial (T3)
 ---------------

@@ -26,12 +26,9 @@ a random start. The tile has its clock tree and global route (run T3) but
 does not route: its strip overflows by 4,808 at global route, so the tile's
 sign-off run, flat timing and the tile-level own checks are still open.
 Coverage is 100% of lines and branches at both levels and runs in CI from
-the RTL freeze (commit a4fc6b0). The partition's second full run (after
-the pending list was brought up to date) passed 20 checks with 7 open
-(gatesim, routing, drc, lvs, slack, clocks, electrical); its verdict was
-still SIGNOFF FAIL, on one stale pending row (`afft_coset:record`, whose
-figures match runs/signoff.csv), which was removed afterwards (commit
-d103c2d); no rerun has confirmed the OPEN verdict yet.
+the RTL freeze (commit a4fc6b0). The partition's third full run gives
+**SIGNOFF OPEN**: 21 checks pass, and gatesim, routing, drc, lvs, slack,
+clocks and electrical are open on the pending list.
 
 ## Targets
 
