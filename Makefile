@@ -1,4 +1,4 @@
-.PHONY: all test model vectors rtl-package four-state units bench mutants front-end \
+.PHONY: all test model vectors rtl-package four-state units bench mutants front-end power-copies \
 	early early-afft_coset early-afft_tile ci-flow picture clean
 
 PYTHON ?= python3
@@ -85,6 +85,21 @@ handoff: build/afft_tile/final.gds views-afft_tile
 	done
 	cp views/thermal_voltage_sensor.lef views/thermal_voltage_sensor_*.lib models/thermal_voltage_sensor_model.sv $(HANDOFF)/thermal_voltage_sensor/
 	ls -l $(HANDOFF)/*
+
+# WORKLOAD POWER OF EACH PARTITION COPY
+# The partition's power comes from u_coset3; each copy is run once through
+# sign-off's power check with the bench instance pointed at it.
+POWER_COPIES = build/power_copies
+power-copies: build/afft_coset/final.gds
+	mkdir -p $(POWER_COPIES)
+	for copy in 0 1 2 3; do \
+		sed "s/dut.u_coset3/dut.u_coset$$copy/" designs/afft_coset.json > $(POWER_COPIES)/afft_coset_u$$copy.json && \
+		sed "s|designs/afft_coset.json|$(POWER_COPIES)/afft_coset_u$$copy.json|" signoff/afft_coset.toml \
+			> $(POWER_COPIES)/afft_coset_u$$copy.toml && \
+		signoff run $(POWER_COPIES)/afft_coset_u$$copy.toml --only power -j $(SIGNOFF_CORES) \
+			--out $(POWER_COPIES)/u$$copy > $(POWER_COPIES)/u$$copy.log 2>&1 || exit 1; \
+		echo "u_coset$$copy $$(grep -o 'power_mw=[0-9.]*' $(POWER_COPIES)/u$$copy.log)"; \
+	done
 
 # PICTURES OF THE ROUTED LEVELS
 picture:

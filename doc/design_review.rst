@@ -198,12 +198,12 @@ script that covers the row once it exists, and says "planned" before that.
        5,120 butterflies multiply by a zero twiddle.
      - medium
      - Partition power and IR come from ``u_coset3``, whose twiddles are
-       never zero. Comparing the workload power of all four copies is still
-       open.
+       never zero.
      - Partition power and IR in sign-off, with the instance
-       ``dut.u_coset3``.
-     - instance set in the partition's design description; power
-       comparison planned
+       ``dut.u_coset3``, and the workload power of every copy
+       (``make power-copies``).
+     - run P4: 83.6, 84.1, 84.1 and 84.1 mW for copies 0 to 3; copy 3 is
+       within 0.1% of the highest, and copy 0 the lowest
    * - R2-5
      - Disable and idle were undefined for rows in flight, so a disable in
        mid-row could cut a row or let a twiddle write meet a row.

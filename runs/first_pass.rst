@@ -113,6 +113,29 @@ matched runs/signoff.csv. With that row removed too, a third run gave::
    lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
    goals, faults
 
+Power of the four copies (``make power-copies``, sign-off's power check with
+the bench instance set to each copy in turn, same routed partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - power
+   * - ``u_coset0``
+     - 83.593 mW
+   * - ``u_coset1``
+     - 84.103 mW
+   * - ``u_coset2``
+     - 84.138 mW
+   * - ``u_coset3`` (the partition's own figure)
+     - 84.078 mW
+
+Copy 0, whose twiddles include 1,023 zeros, draws the least. Copy 3 lies
+within 0.1% of the highest, so the partition's power and IR, taken from it,
+stand for every copy (design review R2-4). The copies were run from
+configuration copies in the build folder, before the make target that now
+writes them existed.
+
 Tile trial (T3)
 ---------------
 

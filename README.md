@@ -83,8 +83,6 @@ mutants.
   21.6 um. At that density a bump over a partition would feed about 4.9 mW
   against the 3.5 mW of DR-2; the bump plan needs the tile's power before it
   can be judged.
-- The partition's workload power of all four copies is not compared yet; the
-  partition's power is taken from `u_coset3`, whose twiddles are never zero.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
