@@ -215,10 +215,14 @@ clock nets detour with the rest, which is where the insertion spread of
 294 ps comes from; the setup miss is on ``scan_out`` ports behind the late
 clock. The lanes beside the keep-out carry little overflow (DR-6).
 
-The tile's detailed route (8 iterations, 8 threads) was started by hand on
-this database with the routed partition's views, outside make, after the
-views had been rewritten; it had not finished when this record was written.
+The tile's detailed route (8 iterations, 8 threads, 74 minutes) was started
+by hand on this database with the routed partition's views, outside make,
+after the views had been rewritten. It ended with 3,699 markers (1,664
+shorts, 1,116 end-of-line keep-outs, 421 cut spacings, 251 metal spacings),
+3,226 of them in x 120 to 160 um, y 0 to 80 um and nearly all the rest just
+west of it: the congested strip of the global route, and nothing in the
+lanes beside the keep-out. No ECO, finish or GDS stage ran on it.
 
-Not run for the tile: detailed routing to the end, GDS, the sign-off run,
+Not run for the tile: a clean detailed route, GDS, the sign-off run,
 flat timing, flat insertion and skew, scan shift of the 21 chains, the
 keep-out wire check and the IR and bump checks.

@@ -61,7 +61,9 @@ mutants.
 
 ## What is open
 
-- The tile does not route. Its global route (run T3) leaves 4,808 overflow,
+- The tile does not route. A first detailed route of 8 iterations leaves
+  3,699 markers, nearly all in x 80 to 160 um of the strip. Its global route
+  (run T3) leaves 4,808 overflow,
   nearly all in the strip west of the spine (x 100 to 160 um, y 0 to 100
   um), where the output FIFOs and the input stage sit between the row
   buffer SRAMs and the Taylor engine and their nets cross the SRAMs on M6.
