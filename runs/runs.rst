@@ -101,12 +101,12 @@ after it.
    * - T3
      - 905c2c8
      - afft_tile
-     - global route
+     - detailed route, 8 iterations
      - -463.6
      - -987.2
      - -155.3
      - 4,808
-     - not routed
+     - 3,699 router markers after 8 iterations
      - 9,025 after the tree
      - first_pass.rst
 
