@@ -13,11 +13,10 @@ THREADS ?= 4
 # Detailed routing runs on eight threads; results repeat only at a fixed
 # count, so it is pinned here.
 ROUTE_THREADS ?= 8
-# Detailed routing iterations. The tile's global route leaves about 4,800
-# overflow in the strip (run T3), where no route converges, so its first pass
-# stops early and measures what is left.
+# Detailed routing iterations. The router stops early once it is clean;
+# the caps bound a run that does not converge.
 COSET_ROUTE_ITERATIONS ?= 30
-TILE_ROUTE_ITERATIONS ?= 8
+TILE_ROUTE_ITERATIONS ?= 20
 TCL = flow/tcl
 COMMON_TCL = $(TCL)/setup.tcl
 
@@ -242,11 +241,8 @@ $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
 
 $(TILE)/groute.stamp: $(COMMON_TCL) $(TCL)/groute.tcl $(TCL)/stage_reports.tcl $(TILE)/cts.stamp FORCE
 	$(hash_inputs)
-# The tile's global route overflows in the strip (run T3), which bends its
-# clock tree, and hold repair on those parasitics did not finish its first
-# pass in 15 minutes. Repair waits until the strip routes.
 $(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
-	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV) GROUTE_REPAIR=0)
+	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV))
 	@cat $(TILE)/groute_report.txt
 
 $(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE

@@ -92,11 +92,20 @@ if {$sensor_y - $sensor_halo < $south_y + $pin_band} {
 
 # MEMORIES
 # The south strip holds the row buffers west of the Taylor engine and the
-# intermediates east of it, each pair upright and flush with the south edge,
-# pins facing the engine. The far macro of each pair keeps a channel for its
-# own pins and their registers.
+# intermediates east of it, each upright and flush with the south edge.
+# The intermediates stand as a pair, pins facing the engine; the far one keeps
+# a channel for its own pins and their registers, and its nets cross the near
+# one on M6. The row buffers face each other across a channel of their own
+# instead: both halves take the same write data from the input stage and feed
+# one read multiplexer, so the input stage, the write data's hold buffers and
+# the multiplexer sit in that channel, under which the input stream enters,
+# and only the multiplexed read data crosses the near half to the engine. In
+# run T3 both halves faced the engine, and the far half's write and read data,
+# with their hold buffers, crossed the near half: 954 nets on M6 alone, which
+# overflowed by 4,727 there.
 set engine_half_width 40.0
 set memory_channel 14.0
+set row_channel 36.0
 set row_buffers {}
 set intermediates {}
 foreach inst [$block getInsts] {
@@ -111,18 +120,24 @@ foreach inst [$block getInsts] {
     error "[$inst getName] belongs to neither the row buffer nor the Taylor engine"
   }
 }
+if {[llength $row_buffers] != 2 || [llength $intermediates] != 2} {
+  error "expected two row buffer and two intermediate SRAMs"
+}
 set memory_width [expr {[[$db findMaster fakeram7_256x256] getWidth] / double($dbu)}]
 set memory_height [expr {[[$db findMaster fakeram7_256x256] getHeight] / double($dbu)}]
 if {$memory_height > $south_y} {
   error "the south strip ($south_y um) is lower than the SRAMs ($memory_height um)"
 }
 set axis [expr {$die_width / 2}]
-set x [expr {$axis - $engine_half_width}]
-foreach name [lsort $row_buffers] {
-  set x [snap [expr {$x - $memory_width}] $grid]
-  place_inst -name $name -location [list $x 0.0] -orientation MY -status FIRM
-  set x [expr {$x - $memory_channel}]
-}
+# Row buffers: the near half (R0) has its pins on its west edge, the far half
+# (MY) on its east edge, both facing the row channel.
+lassign [lsort $row_buffers] near_half far_half
+set near_x [snap [expr {$axis - $engine_half_width - $memory_width}] $grid]
+place_inst -name $near_half -location [list $near_x 0.0] -orientation R0 -status FIRM
+set far_x [snap [expr {$near_x - $row_channel - $memory_width}] $grid]
+place_inst -name $far_half -location [list $far_x 0.0] -orientation MY -status FIRM
+set row_channel_left [expr {$far_x + $memory_width}]
+set row_channel_right $near_x
 set x [expr {$axis + $engine_half_width}]
 foreach name [lsort $intermediates] {
   set x [snap $x $grid]
@@ -205,11 +220,13 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # PINS
-# Streams leave the south edge at the foot of the spine, input west of the axis
-# and output east of it, on every second M5 and M7 track. APB, clocks, resets
-# and test ports sit on the west edge of the strip on every second M4 track,
-# clear of the M6 supply straps, with the clocks at the top, nearest the trunk
-# along the strip's north side.
+# The input stream enters the south edge under the row channel, centred on
+# it, where the input stage registers it and writes both halves. The output
+# stream leaves the south edge at the foot of the spine, east of the axis.
+# Both take every second M5 and M7 track. APB, clocks, resets and test ports
+# sit on the west edge of the strip on every second M4 track, clear of the M6
+# supply straps, with the clocks at the top, nearest the trunk along the
+# strip's north side.
 set pin_depth 0.240
 
 proc pin_slots {layers axis low high} {
@@ -276,13 +293,16 @@ set stream_in [ports_in_order {in_tready in_tlast in_tvalid in_tdata*}]
 set stream_out [ports_in_order {out_tdata* out_tvalid out_tlast out_tready}]
 set west [ports_in_order {scan_out* scan_in* scan_en test_mode prdata* pready pslverr psel penable pwrite
                           paddr* pwdata* presetn pclk rst_n clk}]
-# Stream pins take the slots nearest the axis on their side of it.
+# Stream pins take the slots nearest the middle of their stretch of edge.
 set stream_gap 0.5
-set west_of_axis [lsort -real -decreasing -index 0 \
-  [pin_slots {M5 M7} x [expr {$axis - 60}] [expr {$axis - $stream_gap}]]]
+set row_channel_middle [expr {($row_channel_left + $row_channel_right) / 2}]
+set input_slots [pin_slots {M5 M7} x [expr {$row_channel_left + 1.0}] [expr {$row_channel_right - 1.0}]]
+set input_slots [lsort -real -index 1 [lmap slot $input_slots {
+  list $slot [expr {abs([lindex $slot 0] - $row_channel_middle)}]
+}]]
+set input_slots [lmap entry [lrange $input_slots 0 [expr {[llength $stream_in] - 1}]] {lindex $entry 0}]
 set east_of_axis [pin_slots {M5 M7} x [expr {$axis + $stream_gap}] [expr {$axis + 60}]]
-place_in_slots $stream_in \
-  [lsort -real -index 0 [lrange $west_of_axis 0 [expr {[llength $stream_in] - 1}]]] south
+place_in_slots $stream_in [lsort -real -index 0 $input_slots] south
 place_in_slots $stream_out [lrange $east_of_axis 0 [expr {[llength $stream_out] - 1}]] south
 place_in_slots $west [pin_slots {M4} y 40.0 88.0] west
 
@@ -303,6 +323,7 @@ puts [format "FLOORPLAN die %.3f x %.3f um (%.3f:1), partitions %.3f x %.3f um a
   $die_width $die_height [expr {$die_width / $die_height}] $partition_width $partition_height $south_y $north_y]
 puts [format "FLOORPLAN spine x %.3f to %.3f, lanes %.3f and %.3f um, channel %.3f um" \
   $partition_width $east_x [expr {[lindex $keep_out 0] - $partition_width}] [expr {$east_x - [lindex $keep_out 2]}] $channel]
+puts [format "FLOORPLAN row channel x %.3f to %.3f, input stream under it" $row_channel_left $row_channel_right]
 puts [format "FLOORPLAN sensor at (%.3f, %.3f), corridor x %.3f to %.3f" \
   $sensor_x $sensor_y $corridor_left $corridor_right]
 
