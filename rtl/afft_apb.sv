@@ -296,9 +296,22 @@ module afft_apb (
   assign sensor_req = {sensor_start, sensor_select};
 
   // ASSERTIONS
-  a_request_held: assert property (@(posedge pclk) disable iff (!rst_n)
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_request_held: assert property (@(posedge pclk) disable iff (!rst_n || !checks_armed)
     !req || !$past(req) || (req_kind == $past(req_kind) && req_word == $past(req_word) && req_twiddle == $past(req_twiddle)));
-  a_one_start: assert property (@(posedge pclk) disable iff (!rst_n)
+  a_one_start: assert property (@(posedge pclk) disable iff (!rst_n || !checks_armed)
     !(sensor_start && $past(sensor_start)));
 
 endmodule

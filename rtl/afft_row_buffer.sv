@@ -97,11 +97,24 @@ module afft_row_buffer (
   assign rd_data = data_half ? half_data[1] : half_data[0];
 
   // CHECKS
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The fill half is never full and the read half is, so one SRAM never
   // sees a read and a write in the same cycle.
-  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || !full[fill_half]);
-  assert property (@(posedge clk) disable iff (!rst_n) !rd_enable || full[read_half]);
-  assert property (@(posedge clk) disable iff (!rst_n) !rd_row_done || full[read_half]);
-  assert property (@(posedge clk) disable iff (!rst_n) !wr_commit || (wr_valid && wr_index == 8'd255));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !wr_valid || !full[fill_half]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !rd_enable || full[read_half]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !rd_row_done || full[read_half]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !wr_commit || (wr_valid && wr_index == 8'd255));
 
 endmodule

@@ -192,10 +192,23 @@ module afft_stream_in (
   end
 
   // ASSERTIONS
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   a_ready_gate: assert property (@(posedge clk) port_enable || !in_tready);
-  a_commit_is_last: assert property (@(posedge clk) disable iff (!rst_n)
+  a_commit_is_last: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !wr_commit || (wr_valid && wr_index == 8'd255));
-  a_discard_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_discard_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !(wr_discard && wr_valid));
 
 endmodule

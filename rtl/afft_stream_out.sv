@@ -74,6 +74,20 @@ module afft_stream_out #(
 
   assign empty = (&coset_empty) & ~port_valid_q & spare_free_q;
 
+  // CHECK ARMING
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // COSET LANES
   for (genvar c = 0; c < 4; c++) begin : g_coset
     logic               arrive_valid;
@@ -221,18 +235,18 @@ module afft_stream_out #(
     assign out_tdata[128*c +: 128] = port_data_q;
 
     // Credits bound the FIFO, so a beat never arrives at a full entry.
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(arrive_valid && (|(write_select & entry_valid))));
-    a_head_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    a_head_valid: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       head_valid_q == (|(read_select & entry_valid)));
   end
 
   // ASSERTIONS
-  a_aligned_last: assert property (@(posedge clk) disable iff (!rst_n)
+  a_aligned_last: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !pop || (&head_last) || !(|head_last));
-  a_spare_behind_port: assert property (@(posedge clk) disable iff (!rst_n)
+  a_spare_behind_port: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     spare_free_q || port_valid_q);
-  a_spare_copies: assert property (@(posedge clk) disable iff (!rst_n)
+  a_spare_copies: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     spare_valid_q == !spare_free_q);
 
 endmodule

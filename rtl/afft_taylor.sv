@@ -154,7 +154,20 @@ module afft_taylor (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(intermediate_read[0] && intermediate_write[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(intermediate_read[1] && intermediate_write[1]));
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(intermediate_read[0] && intermediate_write[0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(intermediate_read[1] && intermediate_write[1]));
 
 endmodule

@@ -158,6 +158,19 @@ module afft_taylor_group
   assign busy = group_valid | sum_load[0] | (delay_valid != 4'b0000) | bc_valid;
 
   // CHECKS
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A row leaves as 256 consecutive words with bc_first on word 0. The
   // counter exists for the checks only.
   logic [7:0] bc_count;
@@ -170,7 +183,7 @@ module afft_taylor_group
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !bc_valid || (bc_first == (bc_count == 8'd0)));
-  assert property (@(posedge clk) disable iff (!rst_n) bc_valid || bc_count == 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !bc_valid || (bc_first == (bc_count == 8'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) bc_valid || bc_count == 8'd0);
 
 endmodule

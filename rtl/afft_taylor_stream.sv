@@ -281,13 +281,26 @@ module afft_taylor_stream (
   assign busy = access_valid | word_valid | store_valid;
 
   // CHECKS
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic source_single;
   logic target_single;
 
   assign source_single = (access_source == 3'b001) | (access_source == 3'b010) | (access_source == 3'b100);
   assign target_single = (store_target == 2'b01) | (store_target == 2'b10);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !access_valid || source_single);
-  assert property (@(posedge clk) disable iff (!rst_n) !store_valid || target_single);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !access_valid || source_single);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !store_valid || target_single);
 
 endmodule

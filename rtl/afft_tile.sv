@@ -367,14 +367,28 @@ module afft_tile (
   );
 
   // ASSERTIONS
+  // The checks are armed by a core reset at least BROADCAST_STAGES + 1 edges
+  // long, so that every $past term looks back to a cycle after the reset has
+  // acted. From a random power-up state the reset tree can fall for one edge
+  // alone.
+  logic [BROADCAST_STAGES:0] reset_history = '0;   // reset seen on each recent edge, newest in bit 0
+  logic                      checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[BROADCAST_STAGES-1:0], ~core_rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Both spine copies carry the Taylor output exactly BROADCAST_STAGES cycles late.
-  a_west_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_west_valid: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     west_valid == $past(bc_valid, BROADCAST_STAGES));
-  a_east_valid: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_east_valid: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     east_valid == $past(bc_valid, BROADCAST_STAGES));
-  a_west_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_west_beat: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     !west_valid || (west_first == $past(bc_first, BROADCAST_STAGES) && west_data == $past(bc_data, BROADCAST_STAGES)));
-  a_east_beat: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_east_beat: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_armed)
     !east_valid || (east_first == $past(bc_first, BROADCAST_STAGES) && east_data == $past(bc_data, BROADCAST_STAGES)));
 
   // No stream or APB handshake while a port gate is closed.
