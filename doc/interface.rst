@@ -55,7 +55,11 @@ has left reset, that port accepts no transfer.
      - ``pready`` is held low from the fourth ``pclk`` edge after the fall at
        the latest. An APB access in progress is abandoned. The APB holding
        registers (``TWIDDLE_LOW``, ``TWIDDLE_HIGH``, sensor result) clear. The
-       core keeps running with its enable and errors unchanged.
+       core keeps running with its enable and errors unchanged. A sensor
+       conversion that is running, or that the APB logic starts before the
+       reset reaches it (at power-up too), finishes on its own and its result
+       is dropped: ``SENSOR_RESULT`` reads 0 and ``STATUS.SENSOR_BUSY`` is low
+       until the next request.
    * - ``presetn`` rises
      - APB accesses are accepted from the sixth ``pclk`` edge after the rise.
 

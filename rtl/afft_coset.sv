@@ -370,26 +370,39 @@ module afft_coset #(
   end
 
   // CHECKS
+  // The checks are armed by a reset at least BUTTERFLY_LATENCY edges long, so
+  // that every $past term looks back to a cycle after the reset has acted.
+  // From a random power-up state rst_n can fall for a few edges alone.
+  logic [BUTTERFLY_LATENCY-1:0] reset_history = '0;   // reset seen on each recent edge, newest in bit 0
+  logic                         checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[BUTTERFLY_LATENCY-2:0], ~rst_n_q};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_check
     // A load beat reaches the write pins of its four banks a fixed time after the input register
-    a_load_write: assert property (@(posedge clk) disable iff (!rst_n_q)
+    a_load_write: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !$past(load_write_enable[bank], LOAD_WRITE_LATENCY)
       || (bank_write_enable[bank]
           && bank_write_address[bank] == $past(load_write_address, LOAD_WRITE_LATENCY)
           && bank_write_data[bank] == $past(bc_data_q[load_write_lane[bank]], LOAD_WRITE_LATENCY)));
 
     // Every butterfly read is written back in place BUTTERFLY_LATENCY - 1 cycles later, and only then
-    a_write_back: assert property (@(posedge clk) disable iff (!rst_n_q)
+    a_write_back: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !$past(fft_read_enable[bank], BUTTERFLY_LATENCY - 1)
       || (bank_write_enable[bank] && bank_write_address[bank] == $past(fft_read_address[bank], BUTTERFLY_LATENCY - 1)));
 
-    a_write_source: assert property (@(posedge clk) disable iff (!rst_n_q)
+    a_write_source: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !bank_write_enable[bank]
       || $past(load_write_enable[bank], LOAD_WRITE_LATENCY)
       || $past(fft_read_enable[bank], BUTTERFLY_LATENCY - 1));
 
     // Natural order keeps every read off the word being written
-    a_port_collision: assert property (@(posedge clk) disable iff (!rst_n_q)
+    a_port_collision: assert property (@(posedge clk) disable iff (!rst_n_q || !checks_armed)
       !(bank_read_enable[bank] && bank_write_enable[bank] && bank_read_address[bank] == bank_write_address[bank]));
   end
 

@@ -183,7 +183,20 @@ module afft_coset_drain #(
   assign busy = active | issued | symbol_valid | result_valid;
 
   // CHECKS
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks are armed by a reset at least two edges long. From a random
+  // power-up state rst_n can fall for one edge alone, before the logic that
+  // feeds this module has been reset.
+  logic [1:0] reset_history = 2'b00;   // reset seen on each recent edge, newest in bit 0
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[0], ~rst_n};
+    if (&reset_history) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !credit || issue || credits < COUNT_WIDTH'(CREDITS));
 
 endmodule

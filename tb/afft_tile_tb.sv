@@ -197,6 +197,7 @@ module afft_tile_tb;
 
   // SENSOR MODEL
   int sensor_started = 0;
+  bit sensor_count_known = 1'b0;
   int sensor_select = 0;
   logic [11:0] sensor_code = '0;
   realtime sensor_start_time = 0.0;
@@ -1006,6 +1007,19 @@ module afft_tile_tb;
         return;
       end
     end
+
+    // The request flop powers up at random and may start a conversion before presetn reaches it. The
+    // sensor counts it although its result is dropped, so the first result read shows whether it ran.
+    if (!sensor_count_known) begin
+      read_register(ADDRESS_SENSOR_RESULT, value);
+      if (value[11:0] === 12'(sensor_code + 12'd1)) begin
+        $display("sensor ran one conversion of its own before the APB reset");
+        sensor_code++;
+        sensor_started++;
+      end
+      sensor_count_known = 1'b1;
+    end
+
     read_check(ADDRESS_SENSOR_RESULT, {10'b0, 2'(sensor_select), 3'b0, 1'b1, 4'b0, sensor_code}, 32'hFFFF_FFFF,
                $sformatf("SENSOR_RESULT of select %0d", sensor_select));
   endtask
@@ -1419,6 +1433,7 @@ module afft_tile_tb;
     int early;
     int target;
     int started;
+    int cut_select;
     sink_random = 1'b1;
     plan_stalls();
     source_gap_percent = 5;
@@ -1434,7 +1449,8 @@ module afft_tile_tb;
     // reset in the middle of a drain, with a conversion and a core write running
     target = $urandom_range(320, 20);
     while (!(codewords_checked == 0 && out_beat >= target)) @(negedge clk);
-    sensor_request($urandom_range(3, 0), EXPECT_OKAY);
+    cut_select = $urandom_range(3, 0);
+    sensor_request(cut_select, EXPECT_OKAY);
     started = apb_starts;
     fork
       write_ctrl(1'b1, EXPECT_OKAY);
@@ -1466,8 +1482,9 @@ module afft_tile_tb;
     check_error_register("after presetn");
     twiddle_write(0, twiddle[64 * 3], 4'b0100, EXPECT_ERROR);
 
-    // the conversion that the reset cut finished on its own
-    sensor_request($urandom_range(3, 0), EXPECT_OKAY);
+    // The conversion that the reset cut has finished on its own. Another select is requested next,
+    // so a result kept from the cut conversion cannot pass for the new one.
+    sensor_request((cut_select + $urandom_range(3, 1)) % 4, EXPECT_OKAY);
     sensor_result_check();
 
     wait_drained();
