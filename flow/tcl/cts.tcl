@@ -234,11 +234,17 @@ report_slack $report "CTS before repair, test ports free:"
 # Hold is repaired at both corners with 10 ps in hand, because hold inside the
 # partition reads a few ps worse in flat timing than alone. A second pass
 # after legalization wins back what the moved buffers lost.
+# Hold repair may use the kit's hold buffers (HB*), which the exclusion of
+# the weak *xp* cells bars elsewhere. With plain buffers alone, the tile's
+# repair stopped at its cap of new cells (RSZ-0060) after 9,435 buffers,
+# nearly all on scan inputs in the output FIFO, whose entries sit behind
+# clock gates of their own.
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose
