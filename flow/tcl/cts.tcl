@@ -11,6 +11,7 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report [open $build_dir/cts_report.txt w]
 set placed_area [report_utilization $report "CTS placed:"]
 set placed_cells [llength [$block getInsts]]
