@@ -241,8 +241,12 @@ $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
 
 $(TILE)/groute.stamp: $(COMMON_TCL) $(TCL)/groute.tcl $(TCL)/stage_reports.tcl $(TILE)/cts.stamp FORCE
 	$(hash_inputs)
+# At the tile, hold repair on global-route parasitics had not finished its
+# first pass over 1,209 endpoints (-33.9 ps, scan inputs nearly all) after
+# 25 minutes (run T4), so the tile's hold is mended in the ECO stage on the
+# routed database instead. Setup was met before repair.
 $(TILE)/groute.odb: $(TILE)/groute.stamp $(TILE)/cts.odb
-	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV))
+	$(call run_stage,afft_tile,groute,groute.tcl,$(TILE_ENV) GROUTE_REPAIR=0)
 	@cat $(TILE)/groute_report.txt
 
 $(TILE)/route.stamp: $(COMMON_TCL) $(TCL)/route.tcl $(TILE)/groute.stamp FORCE
