@@ -94,3 +94,9 @@ scheme = "qualified"
 from = ["u_control.ack_ok"]
 to = ["u_apb.pslverr"]
 reason = "access result held by the core with its acknowledge, used by the APB side only after its acknowledge synchronizer"
+
+# The partitions count in the tile's power and IR drop with their own run's
+# workload power. Sign-off takes a hardened block's power from its own run
+# only once that run passes.
+[power]
+macro_mw.afft_coset = 83.7

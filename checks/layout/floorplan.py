@@ -147,8 +147,13 @@ else:
     verdict.check("sram_channels", False, f"{len(west_pair)} SRAMs west of the axis and {len(east_pair)} east, 2 each expected")
 
 # TILE PINS
-# Streams on the south edge within reach of the spine axis, input west of it and
-# output east, on M5 or M7. Everything else on the west edge of the strip on M4.
+# Streams on the south edge on M5 or M7: input under the row channel between the
+# two row-buffer halves, output within reach of the spine axis east of it.
+# Everything else on the west edge of the strip on M4.
+if len(west_pair) == 2:
+    row_channel = (west_pair[0][2], west_pair[1][0])
+else:
+    row_channel = (axis, axis)
 wrong = []
 count = 0
 for bterm in tile.getBTerms():
@@ -162,7 +167,7 @@ for bterm in tile.getBTerms():
         centre_y = (box[1] + box[3]) / 2
         if name.startswith("in_"):
             placed = (box[1] == die[1] and layer.getName() in ("M5", "M7")
-                      and axis - micron(STREAM_REACH) <= centre_x < axis)
+                      and row_channel[0] < centre_x < row_channel[1])
         elif name.startswith("out_"):
             placed = (box[1] == die[1] and layer.getName() in ("M5", "M7")
                       and axis < centre_x <= axis + micron(STREAM_REACH))
