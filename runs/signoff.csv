@@ -2,15 +2,31 @@ name,figure,value
 afft_coset,bench_codeword_cycles,3348
 afft_coset,bench_workload_from_ns,14564
 afft_coset,bench_workload_to_ns,27956
-afft_coset,cell_area_um2,5853.04
+afft_coset,cell_area_um2,5685.65
 afft_coset,core_area_um2,15758.9
 afft_coset,die_area_um2,15846.9
 afft_coset,excepted_endpoints,0
 afft_coset,exceptions,4
-afft_coset,hold_slack_ns,-0.007102
+afft_coset,hold_slack_ns,0.001132
 afft_coset,period_ns,1
-afft_coset,power_mw,84.078
-afft_coset,setup_slack_ns,0.009663
-afft_coset,synth_cells,35829
+afft_coset,power_mw,83.7113
+afft_coset,setup_slack_ns,0.024706
+afft_coset,synth_cells,35850
 afft_coset,timed_endpoints,20550
-afft_coset,wire_length_um,328548
+afft_coset,wire_length_um,313440
+afft_tile,bench_codeword_cycles,3348
+afft_tile,bench_workload_from_ns,14564
+afft_tile,bench_workload_to_ns,27956
+afft_tile,cell_area_um2,8491.25
+afft_tile,core_area_um2,113079
+afft_tile,die_area_um2,113563
+afft_tile,excepted_endpoints,3242
+afft_tile,exceptions,20
+afft_tile,hold_slack_ns,-0.029481
+afft_tile,max_delays_ns,6
+afft_tile,period_ns,1
+afft_tile,power_mw,45.3797
+afft_tile,setup_slack_ns,0.013794
+afft_tile,synth_cells,38848
+afft_tile,timed_endpoints,54839
+afft_tile,wire_length_um,562301
