@@ -79,3 +79,9 @@ committed.
 The partition's floorplan check also failed on the real netlist in run P1
 (utilization 48.0% at placement, outside the band of 40% to below 48% then
 set), which led to the resize of R3-1; the band is now 40 to 46%.
+
+The tile pin rule followed the floorplan in run T4: the input stream now
+enters under the row channel, and against the old rule (within 60 um west of
+the spine axis) the T4 layout failed ``tile_pins`` with 259 of 903 ports
+(``in_tdata[0] M7 (87.936, 0.000)`` first). The rule now requires the input
+pins between the two row-buffer halves; the same layout passes it.

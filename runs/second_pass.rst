@@ -104,3 +104,95 @@ committed tree stage had not been run on the partition before; it was fixed.
    * - routed, own extraction: setup / hold
      - +10.2 / -4.3 ps (func SDC)
      - +24.7 / +1.1 ps (test inputs free, ECO stage's reading)
+
+ECO stage
+---------
+
+The ECO stage was rewritten for this pass: it extracts the routed database,
+moves a clock buffer whose sinks see too slow an edge to the centre of those
+sinks, adds a repeater halfway along a net whose routed slew is over the
+Liberty limit, repairs hold with 8 ps in hand, legalizes only what it added
+or moved, and reroutes those nets. Its first runs on both levels stopped:
+
+::
+
+   afft_tile   ECO routed, free test inputs: setup WNS 1.6 ps, hold WNS -29.5 ps (fast)
+               ECO routed clock pin slew worst 231.6 ps (slow), 301 pins over 60 ps
+               [INFO RSZ-0032] Inserted 1513 hold buffers.
+               [ERROR DRT-1231] Pin u_control.g_cfg\[1\].cfg_data_q\[25\]$_DFF_P_/SE does not have access point
+   afft_coset  ECO round 1: setup WNS 7.7 ps, hold WNS -0.9 ps (fast), clock pin slew worst 64.9 ps
+               [ERROR EST-0104] inconsistent parasitics state
+
+So the routed database of each level was copied to its ECO database by
+hand, and the finish, GDS and view stages ran on it. Everything below is
+measured on the routed databases without an ECO.
+
+Sign-off (P6 and T4)
+--------------------
+
+``signoff run --record`` in full on each level, both modes, every corner
+(the partition on 5 cores, the tile on 8, side by side; the tile's took
+36 minutes, most of it DRC on 236 of the die's 1,178 windows). Checks that
+failed only on stale pending rows are counted as passed here; the rows were
+then removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - P6 (partition)
+     - T4 (tile)
+   * - routing, drc, lvs
+     - pass (0 markers)
+     - pass (0 markers)
+   * - gatesim (random and all-ones starts)
+     - pass, 8 runs
+     - pass
+   * - equiv
+     - pass
+     - pass
+   * - rtl
+     - pass
+     - open: 592 of 12,194 registers differ, 256 undecided
+   * - slack
+     - pass: setup +24.7 ps (SS), hold +1.1 ps (FF)
+     - open: setup +13.8 ps (SS), hold -29.5 ps (FF) on 564 endpoints
+   * - clocks
+     - open: slew 64.0 ps at TT on 12 pins, port skew 61.0 ps on 2 registers
+     - open: slew 223.2 ps at TT on 76 pins, port skew 72.4 ps on 1 register, register skew 142.9 ps
+   * - electrical
+     - open: data slew 0.40 ns on about 100 pins, 1 port without a buffer
+     - open: data slew 0.50 ns on 105 pins, 32 ports without a buffer
+   * - power, ir
+     - pass: 83.7 mW, 0.487% (VDD)
+     - pass: 45.4 mW and 0.92% without the partitions (see below)
+   * - levels
+     - n/a
+     - open: the partition's run is open
+
+The tile's worst hold path shows the cause: the capturing register's leaf
+buffer drives 30 sinks in the crowded Taylor engine and takes 95.8 ps at the
+fast corner, against about 16 ps for the launching register's leaf, so the
+capture clock arrives 120 ps after the launch. The same leaves give the
+clock slew of up to 223 ps. Moving those buffers to their sinks is what the
+ECO stage's first step does.
+
+Own checks on these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make own-scan_shift``)
+     - pass: 21 tile chains (30,983 scan flops, longest 2,994) and the partition's 4 flush
+   * - flat timing (``make own-flat-timing``)
+     - fail: setup -58.0 ps at SS on 2 endpoints; hold -54.2 ps at SS on 242 and -30.8 ps at FF on 805 endpoints, both modes
+   * - flat insertion and skew (``make own-insertion``)
+     - fail: 405.5 to 613.4 ps at SS, spread 207.8 ps; south partitions 459 to 556 ps, north 507 to 613 ps, tile registers 405.5 to 556.7 ps
+   * - SLVT share (``make own-slvt``)
+     - pass: 12 of 202,230 cells flat
+   * - keep-out (``make own-keepout``)
+     - pass: 0 cells, 0 signal shapes on M1 to M7 but the corridor
+   * - floorplan (``make own-utilization``)
+     - fail: partition utilization 46.34%; channels, lanes, pins on track pass

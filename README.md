@@ -9,96 +9,98 @@ hardened partitions, and each partition evaluates the row on its own coset of
 voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 1.0 GHz at the slow corner.
 
-![Partition after routing (run P4)](runs/afft_coset_final.png)
+![Tile after routing (run T4)](runs/afft_tile_final.png)
 
-The picture is the routed partition of run P4 (commit 905c2c8): eight
-register-file banks in pairs along the north and south edges, the twiddle
-table beside the last south bank, the butterfly logic between them and the
-pin band at the south end of the east edge. The placed tile of run T2 is in
-runs/afft_tile_place.png.
+The picture is the routed tile of run T4 (commit 2575fbb): the four
+partitions as abstracts, the sensor in its keep-out on the spine, and the
+strip along the south edge with the row-buffer halves facing each other
+across the row channel (west), the Taylor engine in the middle and the
+intermediate SRAMs (east). The routed partition of run P6 is in
+runs/afft_coset_final.png.
 
-**Status: not signed off.** The partition has been routed to GDS and
-through a full `signoff run` in both modes (run P4): setup is met at every corner, and the
-open items are one hold endpoint at -7.1 ps, 19 router markers in the pin
-band (one a short to VSS), clock slew on 7 sinks, data slew on 5 pins and the
-gate-level runs, which stop on an RTL assertion at the first clock edge from
-a random start. The tile has its clock tree and global route (run T3) but
-does not route: its strip overflows by 4,808 at global route, so the tile's
-sign-off run, flat timing and the tile-level own checks are still open.
-Coverage is 100% of lines and branches at both levels and runs in CI from
-the RTL freeze (commit a4fc6b0). The partition's third full run gives
-**SIGNOFF OPEN**: 21 checks pass, and gatesim, routing, drc, lvs, slack,
-clocks and electrical are open on the pending list.
+**Status: not signed off.** Both levels are routed to GDS with no router
+marker and have been through a full `signoff run` in both modes (runs P6 and
+T4, runs/second_pass.rst): routing, drc, lvs, gatesim, equiv, crossings,
+power and IR pass at both levels, and setup is met at every corner. The
+partition's run is **SIGNOFF OPEN** on clock and data slew; the tile's is
+open on hold (-29.5 ps), clock and data slew, port buffers, the rtl
+comparison and the partition's own verdict (levels). Flat across both levels
+the tile misses hold by 54.2 ps and setup by 58.0 ps on two endpoints, and
+the clock insertion reaches 613.4 ps with a spread of 207.8 ps. The ECO stage
+that is to mend hold and slew on the routed databases stopped with router
+and parasitics errors on both levels, so both final databases are the routed
+ones. Coverage is 100% of lines and branches at both levels.
 
 ## Targets
 
-Figures from commit 905c2c8: the partition's full sign-off run of P4,
-the tile's run T3 (runs/first_pass.rst) and CI for the bench, coverage and
-mutants.
+Figures from commit a12245f: the full sign-off runs of P6 and T4, the
+project's own checks on them, and CI for the bench, coverage and mutants.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 | met |
-| core clock at SS, setup, partition | 1.0 GHz | met at every corner in sign-off (routed, extracted) | met |
-| core clock at SS, setup, tile | 1.0 GHz, `pclk` 200 MHz | -463.6 ps at global route without repair (T3) | open: tile not routed |
-| hold at FF | 0 ps | partition -7.1 ps on 1 of 10,139 endpoints; tile -155.3 ps at global route | open |
-| shift mode at SS | 100 MHz | partition setup met, hold as above | open |
-| clock insertion, port to any sink | at most 595 ps | partition pin to sink 256.5 to 328.3 ps; trunk to the pins 235 to 275 ps; tile flops 460 to 575 ps after the tree, 528 to 822 ps at global route | open: flat not measured |
-| clock skew | at most 100 ps | partition 71.8 ps; tile tree alone 114.8 ps | open: missed by the tile tree |
-| clock slew at TT | at most 60 ps | partition 82.4 ps on 7 of 4,703 sinks | open |
-| router markers and DRC | none | partition 19 markers, one M4 short to VSS | open |
-| SLVT share | at most 35% | 0% (partition routed, tile placed) | met so far |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition within sign-off's limit; own per-rail check not run | open |
+| core clock at SS, setup | 1.0 GHz | partition +24.7 ps, tile +13.8 ps (each level alone); flat -58.0 ps on 2 endpoints | open: flat |
+| hold | 0 ps at every corner | partition +1.1 ps; tile -29.5 ps at FF on 564 endpoints; flat -54.2 ps at SS | open |
+| shift mode at SS | 100 MHz | setup met at both levels and flat; hold as above | open |
+| clock insertion, port to any sink | at most 595 ps | flat 405.5 to 613.4 ps at SS | open |
+| clock skew | at most 100 ps | flat 207.8 ps at SS; tile registers alone 142.9 ps; partition 84.4 ps | open |
+| clock slew at TT | at most 60 ps | partition 64.0 ps on 12 pins; tile 223.2 ps on 76 pins | open |
+| data slew and port buffers | 0.32 ns, a buffer at every port | partition 0.40 ns on about 100 pins, 1 port; tile 0.50 ns on 105 pins, 32 ports | open |
+| router markers, DRC, LVS | none | 0 at both levels | met |
+| SLVT share | at most 35% | 12 of 202,230 cells flat | met |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (VDD); tile see runs/second_pass.rst | met at the partition |
+| power per same-rail bump | at most 3.5 mW | see runs/second_pass.rst | open |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| partition utilization | 48% final | 47.69% (band 47.5% to below 48.5%) | met |
+| partition utilization | 48% final | 46.34% | open |
 | plain channels | at most 12 um | 11.952 um | met |
-| sensor keep-out | no cells, no signal shapes | no cells at placement | open: shapes after routing |
+| sensor keep-out | no cells, no signal shapes | 0 cells, 0 signal shapes on M1 to M7 but the corridor | met |
+| scan shift, 21 chains | every chain flushes | all 21 tile chains and the partition's 4 flush on the final netlists | met |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | met |
-| partition size | about 26,000 cells | 35,838 | recorded in runs/trial_synthesis.rst |
-| tile's own size | about 16,000 plus FIFO | 38,909 | recorded |
-| all levels | about 120,000 cells, 40 SRAMs | 182,216 standard cells, 40 SRAMs | recorded |
+| partition size | about 26,000 cells | 35,850 synthesized, 38,404 placed | recorded in runs/trial_synthesis.rst |
+| tile's own size | about 16,000 plus FIFO | 38,848 synthesized, 48,614 placed | recorded |
+| all levels | about 120,000 cells, 40 SRAMs | 202,230 placed standard cells, 40 SRAMs | recorded |
 
 ## What is open
 
-- The tile does not route. A first detailed route of 8 iterations leaves
-  3,699 markers, nearly all in x 80 to 160 um of the strip. Its global route
-  (run T3) leaves 4,808 overflow,
-  nearly all in the strip west of the spine (x 100 to 160 um, y 0 to 100
-  um), where the output FIFOs and the input stage sit between the row
-  buffer SRAMs and the Taylor engine and their nets cross the SRAMs on M6.
-  The detours bend the tile's clock tree (insertion 528 to 822 ps at global
-  route, against 460 to 575 ps after the tree). The strip's floorplan needs
-  rework before the tile can be routed, timed and signed off; until then
-  flat timing, flat insertion and skew, the tile's sign-off run, keep-out
-  wires, IR at the tile and power per bump stay open.
-- The partition's detailed route leaves 19 router markers in the south end
-  of its pin band (run P4), where pins, hold buffers and rails crowd M2 and
-  M3; rerouting those nets made it worse.
-- Clock insertion and skew. The partition's own tree spans 264 to 326 ps
-  from its pin at global route, against its 270 ps share; with the trunk
-  (235 to 275 ps at the pins, four BUFx12f from the port) the flat maximum
-  is near the 595 ps limit, and the tile's register tree alone spreads
-  115 ps, over the 100 ps skew limit.
-- Power density. The partition's workload power in sign-off is 84.1 mW on
-  15,847 um^2 (5.3 W/mm^2), above the 3.5 W/mm^2 that set the bump pitch of
-  21.6 um. At that density a bump over a partition would feed about 4.9 mW
-  against the 3.5 mW of DR-2; the bump plan needs the tile's power before it
-  can be judged.
+- Hold, slew and port buffers at both levels. The ECO stage (flow/tcl/eco.tcl)
+  extracts the routed database, moves clock buffers to their sinks, adds
+  repeaters on slow nets and repairs hold, then reroutes what it touched.
+  On the tile the reroute stopped on a flop's scan-enable pin without an
+  access point (DRT-1231) after 1,513 hold buffers; on the partition the
+  second round stopped on inconsistent parasitics (EST-0104). Both levels'
+  final databases are therefore the routed ones, and the tile misses hold by
+  29.5 ps. The tile's global route no longer repairs hold: on global-route
+  parasitics that repair had not finished one pass after 25 minutes.
+- Clock insertion and skew across the levels. The north partitions' clock
+  pins are reached about 40 ps after the south ones, each partition's tree
+  spreads 94 ps, and the tile's own register tree spreads 151 ps (the Taylor
+  group registers earliest), so flat insertion spans 405.5 to 613.4 ps.
+- The tile's rtl comparison finds 592 registers whose next state differs
+  from the RTL, in the APB request and the partition configuration path,
+  while the synthesized and final netlists agree; the cause is not found.
+- Partition utilization is 46.34%: with the kit's hold buffers the tree stage
+  adds less area than the plain buffers that sized the outline, so the
+  outline needs resizing (which moves every tile stage).
+- The partition's own run is open, so the tile's levels check is open, and
+  sign-off takes no partition power from it. The tile's power and IR runs
+  therefore add each partition's 83.7 mW from the partition's run
+  (signoff/afft_tile.toml).
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
   which the partition's contract allows).
-- RTL assertions in afft_coset fire before reset from a random start state;
-  no sign-off check runs them that way, but they are not yet gated on a
-  known reset.
 - Partition port budgets are still the flat 550 ps, not refined from the
   placed tile.
 - The die is 372.288 x 305.04 um instead of the plan's 360 x 298 um, because
   the partition needs more room for 48% final utilization (design review
   R3-1).
-- `make signoff` has not yet been run end to end from a clean checkout; the
-  figures here come from stages run one by one in one build folder.
+- `make signoff` has not been run end to end from a clean checkout. P6 ran
+  in a build folder of its own and was then moved into build/; the tile's
+  stages ran through make, with the partition's files held back from
+  rebuilding (make -o), and its ECO, GDS and sign-off steps were started by
+  hand as runs/second_pass.rst records. The DRC deck ran on 236 of the
+  tile's 1,178 windows, as sign-off samples at this size.
 
 ## Tools
 
