@@ -109,9 +109,31 @@ after it.
      - 3,699 router markers after 8 iterations
      - 9,025 after the tree
      - first_pass.rst
+   * - P6
+     - bf45870
+     - afft_coset
+     - detailed route, GDS, sign-off
+     - +24.7
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,758
+     - second_pass.rst
+   * - T4
+     - 2575fbb
+     - afft_tile
+     - detailed route, GDS, sign-off
+     - +13.8
+     - 0
+     - -29.5
+     - 0
+     - 0
+     - 8,491
+     - second_pass.rst
 
-From P4 on, slack after the tree is read with propagated clocks, and P4's
-figures are the sign-off run's.
+From P4 on, slack after the tree is read with propagated clocks, and the
+figures of P4, P6 and T4 are their sign-off runs'.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
 ran with scan_en and test_mode free, as the placement repair does; their
