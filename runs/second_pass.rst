@@ -196,3 +196,24 @@ Own checks on these runs:
      - pass: 0 cells, 0 signal shapes on M1 to M7 but the corridor
    * - floorplan (``make own-utilization``)
      - fail: partition utilization 46.34%; channels, lanes, pins on track pass
+
+Tile power and IR with the partitions. The tile's full run took no power
+for the partitions (sign-off takes a hardened block's power from its own run
+only once that run passes), so its 45.4 mW and 0.92% drop cover the tile's
+own cells, SRAMs and sensor alone. With ``macro_mw.afft_coset = 83.7`` (the
+partition's run) in signoff/afft_tile.toml, ``signoff run --only power,ir``
+and ``make own-ir`` on that run give:
+
+::
+
+   figures: power_mw=380.18
+   fail drop/VDD: 3.0694 % (at most 1.5), 21.5 mV at u_coset2 (50.811, 254.375)
+   fail drop/VSS: 3.2881 % (at most 1.5), 23 mV at u_coset2 (51.037, 254.291)
+   PASS ir_afft_tile_VDDA: 0.776% static drop, at most 1.5%
+   FAIL bump_power_VDD: worst 10.459 mW at (215.544, 292.920), at most 3.5 mW
+   FAIL bump_power_VSS: worst 11.697 mW at (70.344, 249.720), at most 3.5 mW
+
+This is the case of design review DR-2: the partitions draw 5.3 W/mm^2
+against the 3.5 that sized the 21.6 um bump pitch, and their current enters
+the tile's grid at the partitions' M6 supply pins. The grid over the
+partitions and the bump plan are open.

@@ -24,7 +24,8 @@ T4, runs/second_pass.rst): routing, drc, lvs, gatesim, equiv, crossings,
 power and IR pass at both levels, and setup is met at every corner. The
 partition's run is **SIGNOFF OPEN** on clock and data slew; the tile's is
 open on hold (-29.5 ps), clock and data slew, port buffers, the rtl
-comparison and the partition's own verdict (levels). Flat across both levels
+comparison, the partition's own verdict (levels) and, once the partitions'
+power is counted, IR drop (3.29% against 1.5%). Flat across both levels
 the tile misses hold by 54.2 ps and setup by 58.0 ps on two endpoints, and
 the clock insertion reaches 613.4 ps with a spread of 207.8 ps. The ECO stage
 that is to mend hold and slew on the routed databases stopped with router
@@ -48,8 +49,8 @@ project's own checks on them, and CI for the bench, coverage and mutants.
 | data slew and port buffers | 0.32 ns, a buffer at every port | partition 0.40 ns on about 100 pins, 1 port; tile 0.50 ns on 105 pins, 32 ports | open |
 | router markers, DRC, LVS | none | 0 at both levels | met |
 | SLVT share | at most 35% | 12 of 202,230 cells flat | met |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (VDD); tile see runs/second_pass.rst | met at the partition |
-| power per same-rail bump | at most 3.5 mW | see runs/second_pass.rst | open |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (VDD); tile 3.07% (VDD), 3.29% (VSS), 0.78% (VDDA) with the partitions' power | open at the tile |
+| power per same-rail bump | at most 3.5 mW | up to 10.5 mW (VDD) and 11.7 mW (VSS) with the partitions' power | open |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
 | partition utilization | 48% final | 46.34% | open |
@@ -82,10 +83,15 @@ project's own checks on them, and CI for the bench, coverage and mutants.
 - Partition utilization is 46.34%: with the kit's hold buffers the tree stage
   adds less area than the plain buffers that sized the outline, so the
   outline needs resizing (which moves every tile stage).
-- The partition's own run is open, so the tile's levels check is open, and
-  sign-off takes no partition power from it. The tile's power and IR runs
-  therefore add each partition's 83.7 mW from the partition's run
-  (signoff/afft_tile.toml).
+- IR drop and the bump plan. With each partition's 83.7 mW the tile draws
+  380 mW, and its static drop is 3.07% on VDD and 3.29% on VSS (at the
+  north-west partition) against its 1.5% share, with up to 11.7 mW through
+  one bump against 3.5 mW (design review DR-2). The grid and the 21.6 um
+  bump pitch were sized for 3.5 W/mm^2; the partitions draw 5.3. The grid
+  over the partitions and the bump plan need rework. The tile's full
+  sign-off run took no partition power (sign-off takes a block's power from
+  its own run only once that run passes), so its power and IR checks were
+  run again with the partitions' power stated in signoff/afft_tile.toml.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
