@@ -108,11 +108,12 @@ committed tree stage had not been run on the partition before; it was fixed.
 ECO stage
 ---------
 
-The ECO stage was rewritten for this pass: it extracts the routed database,
-moves a clock buffer whose sinks see too slow an edge to the centre of those
-sinks, adds a repeater halfway along a net whose routed slew is over the
+A rewritten ECO stage was tried in this pass and is not committed. It
+extracts the routed database, moves a clock buffer whose sinks see too slow
+an edge to the centre of those sinks, adds a repeater halfway along a net whose routed slew is over the
 Liberty limit, repairs hold with 8 ps in hand, legalizes only what it added
-or moved, and reroutes those nets. Its first runs on both levels stopped:
+or moved, and reroutes those nets. Its first runs on both levels, through
+make, stopped:
 
 ::
 
@@ -126,6 +127,47 @@ or moved, and reroutes those nets. Its first runs on both levels stopped:
 So the routed database of each level was copied to its ECO database by
 hand, and the finish, GDS and view stages ran on it. Everything below is
 measured on the routed databases without an ECO.
+
+A second try, outside make, rerouted the cell of a pin without an access
+point and started the router again, and buffered every port that met a
+logic gate directly. Its first round routed on both levels with no marker,
+but it did not pay:
+
+.. list-table:: ECO trial, round 1, the stage's own extraction (test inputs free)
+   :header-rows: 1
+
+   * - figure
+     - tile, routed
+     - tile, after round 1
+     - partition, routed
+     - partition, after round 1
+   * - setup WNS (slow)
+     - +1.6 ps
+     - -63.1 ps
+     - +24.7 ps
+     - +7.7 ps
+   * - hold WNS (fast)
+     - -29.5 ps
+     - -19.0 ps
+     - +1.1 ps
+     - -1.2 ps
+   * - clock pins over 60 ps (slow), worst
+     - 301, 231.6 ps
+     - 283, 237.4 ps
+     - 22, 69.9 ps
+     - 13, 64.9 ps
+   * - data pins over the Liberty limit
+     - 105
+     - 5
+     - 114
+     - 94
+
+Moving the leaf buffers to the centre of their sinks left the tile's clock
+slew as it was, the hold buffers cost the tile 65 ps of setup, and the
+second round stopped on both levels on inconsistent parasitics (EST-0104).
+The committed ECO stage is therefore still the one that reroutes the
+router's marker nets (none on either level), so the final databases are the
+routed ones, and the ECO stage remains open work.
 
 Sign-off (P6 and T4)
 --------------------
@@ -174,8 +216,8 @@ The tile's worst hold path shows the cause: the capturing register's leaf
 buffer drives 30 sinks in the crowded Taylor engine and takes 95.8 ps at the
 fast corner, against about 16 ps for the launching register's leaf, so the
 capture clock arrives 120 ps after the launch. The same leaves give the
-clock slew of up to 223 ps. Moving those buffers to their sinks is what the
-ECO stage's first step does.
+clock slew of up to 223 ps. Moving those buffers to the centre of their
+sinks, the first step of the ECO stage that was tried, did not lower it.
 
 Own checks on these runs:
 

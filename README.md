@@ -27,10 +27,9 @@ open on hold (-29.5 ps), clock and data slew, port buffers, the rtl
 comparison, the partition's own verdict (levels) and, once the partitions'
 power is counted, IR drop (3.29% against 1.5%). Flat across both levels
 the tile misses hold by 54.2 ps and setup by 58.0 ps on two endpoints, and
-the clock insertion reaches 613.4 ps with a spread of 207.8 ps. The ECO stage
-that is to mend hold and slew on the routed databases stopped with router
-and parasitics errors on both levels, so both final databases are the routed
-ones. Coverage is 100% of lines and branches at both levels.
+the clock insertion reaches 613.4 ps with a spread of 207.8 ps. An ECO
+stage that is to mend hold and slew on the routed databases did not yet pay,
+so both final databases are the routed ones. Coverage is 100% of lines and branches at both levels.
 
 ## Targets
 
@@ -64,15 +63,17 @@ project's own checks on them, and CI for the bench, coverage and mutants.
 
 ## What is open
 
-- Hold, slew and port buffers at both levels. The ECO stage (flow/tcl/eco.tcl)
-  extracts the routed database, moves clock buffers to their sinks, adds
-  repeaters on slow nets and repairs hold, then reroutes what it touched.
-  On the tile the reroute stopped on a flop's scan-enable pin without an
-  access point (DRT-1231) after 1,513 hold buffers; on the partition the
-  second round stopped on inconsistent parasitics (EST-0104). Both levels'
-  final databases are therefore the routed ones, and the tile misses hold by
-  29.5 ps. The tile's global route no longer repairs hold: on global-route
-  parasitics that repair had not finished one pass after 25 minutes.
+- Hold, slew and port buffers at both levels. A rewritten ECO stage
+  (extraction of the routed database, leaf clock buffers moved to their
+  sinks, repeaters on slow nets, port buffers, hold repair, reroute) was
+  tried outside make: on the tile it cut the slow data pins from 105 to 5
+  and hold from -29.5 to -19.0 ps, but lost 65 ps of setup and left the
+  clock slew as it was, and its second round stopped on inconsistent
+  parasitics (EST-0104) on both levels (runs/second_pass.rst). The
+  committed ECO stage only reroutes the router's marker nets, of which there
+  are none, so both final databases are the routed ones. The tile's global
+  route no longer repairs hold: on global-route parasitics that repair had
+  not finished one pass after 25 minutes.
 - Clock insertion and skew across the levels. The north partitions' clock
   pins are reached about 40 ps after the south ones, each partition's tree
   spreads 94 ps, and the tile's own register tree spreads 151 ps (the Taylor
