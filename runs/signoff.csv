@@ -25,7 +25,7 @@ afft_tile,exceptions,20
 afft_tile,hold_slack_ns,-0.029481
 afft_tile,max_delays_ns,6
 afft_tile,period_ns,1
-afft_tile,power_mw,45.3797
+afft_tile,power_mw,380.18
 afft_tile,setup_slack_ns,0.013794
 afft_tile,synth_cells,38848
 afft_tile,timed_endpoints,54839

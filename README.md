@@ -20,21 +20,27 @@ runs/afft_coset_final.png.
 
 **Status: not signed off.** Both levels are routed to GDS with no router
 marker and have been through a full `signoff run` in both modes (runs P6 and
-T4, runs/second_pass.rst): routing, drc, lvs, gatesim, equiv, crossings,
-power and IR pass at both levels, and setup is met at every corner. The
-partition's run is **SIGNOFF OPEN** on clock and data slew; the tile's is
-open on hold (-29.5 ps), clock and data slew, port buffers, the rtl
-comparison, the partition's own verdict (levels) and, once the partitions'
-power is counted, IR drop (3.29% against 1.5%). Flat across both levels
-the tile misses hold by 54.2 ps and setup by 58.0 ps on two endpoints, and
-the clock insertion reaches 613.4 ps with a spread of 207.8 ps. An ECO
-stage that is to mend hold and slew on the routed databases did not yet pay,
-so both final databases are the routed ones. Coverage is 100% of lines and branches at both levels.
+T4, runs/second_pass.rst). The partition's run is **SIGNOFF OPEN**: 25
+checks pass, and clocks and electrical (clock and data slew, one port
+buffer) are open. The tile's run is **SIGNOFF OPEN**: 23 checks pass,
+routing, drc, lvs, gatesim, equiv and crossings among them, and rtl, ir,
+slack, clocks, electrical and levels are open: hold misses by 29.5 ps, the
+static drop with the partitions' power is 3.29% against 1.5%, clock slew
+reaches 223 ps, 32 ports lack a buffer, the rtl comparison finds 592
+registers that differ, and the partition's own run is open. Setup is met at
+every corner at each level. Flat across both levels the tile misses hold by
+54.2 ps and setup by 58.0 ps on two endpoints, and the clock insertion
+reaches 613.4 ps with a spread of 207.8 ps. An ECO stage that is to mend
+hold and slew on the routed databases did not yet pay, so both final
+databases are the routed ones. Coverage is 100% of lines and branches at
+both levels.
 
 ## Targets
 
-Figures from commit a12245f: the full sign-off runs of P6 and T4, the
-project's own checks on them, and CI for the bench, coverage and mutants.
+Figures from commit e873ca1 (flow as at 2575fbb for the tile's stages and
+bf45870 for the partition's): the full sign-off runs of P6 and T4 (run again
+with the pending list brought up to date), the project's own checks on them,
+and CI for the bench, coverage and mutants.
 
 | target | limit | measured | status |
 |---|---|---|---|
