@@ -259,3 +259,20 @@ This is the case of design review DR-2: the partitions draw 5.3 W/mm^2
 against the 3.5 that sized the 21.6 um bump pitch, and their current enters
 the tile's grid at the partitions' M6 supply pins. The grid over the
 partitions and the bump plan are open.
+
+Sign-off runs again. With the stale pending rows removed and the tile's
+configuration stating the partitions' power, both full runs were repeated on
+the same databases (``--record``):
+
+::
+
+   SIGNOFF OPEN afft_coset (not signed off): 25 passed; open: clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN afft_tile (not signed off): 23 passed; open: rtl, ir, slack, clocks,
+     electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Not run in this pass: ``make signoff`` end to end from a clean checkout.
+The partition ran in a build folder of its own and was moved into build/;
+the tile's stages ran through make with the partition's files held back
+(make -o), and its ECO copy, GDS merge, views and sign-off were started by
+hand with the commands that make would use.
