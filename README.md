@@ -86,7 +86,13 @@ and CI for the bench, coverage and mutants.
   group registers earliest), so flat insertion spans 405.5 to 613.4 ps.
 - The tile's rtl comparison finds 592 registers whose next state differs
   from the RTL, in the APB request and the partition configuration path,
-  while the synthesized and final netlists agree; the cause is not found.
+  while the synthesized and final netlists agree. The points list shows
+  that synthesis recoded ``u_apb.req_kind`` from two bits to three
+  (``req_kind[2]`` exists only in the netlist) and merged Taylor sequencer
+  registers across hierarchy levels, so the registers fed from them have no
+  matched start state. Keeping the encoding in synthesis, or listing the
+  moved registers for sign-off, is the next step; this is a reading of the
+  points list, not yet a proof.
 - Partition utilization is 46.34%: with the kit's hold buffers the tree stage
   adds less area than the plain buffers that sized the outline, so the
   outline needs resizing (which moves every tile stage).
