@@ -84,4 +84,9 @@ The tile pin rule followed the floorplan in run T4: the input stream now
 enters under the row channel, and against the old rule (within 60 um west of
 the spine axis) the T4 layout failed ``tile_pins`` with 259 of 903 ports
 (``in_tdata[0] M7 (87.936, 0.000)`` first). The rule now requires the input
-pins between the two row-buffer halves; the same layout passes it.
+pins between the two row-buffer halves; the same layout passes it. A copy
+of the T4 layout with ``in_tdata[0]`` moved 40 um east, over the near half
+(a whole number of M7 pitches, so still on track), fails it:
+``FAIL tile_pins: 1 of 903 ports off their edge, layer or band, or off
+track: in_tdata[0] M7 (127.936, 0.000)`` (copy under build/, not
+committed).
