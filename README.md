@@ -90,9 +90,10 @@ and CI for the bench, coverage and mutants.
   that synthesis recoded ``u_apb.req_kind`` from two bits to three
   (``req_kind[2]`` exists only in the netlist) and merged Taylor sequencer
   registers across hierarchy levels, so the registers fed from them have no
-  matched start state. Keeping the encoding in synthesis, or listing the
-  moved registers for sign-off, is the next step; this is a reading of the
-  points list, not yet a proof.
+  matched start state. A trial synthesis of the tile with Yosys' FSM pass
+  off (``-nofsm``) keeps ``req_kind`` at two bits; the sequencer registers
+  are still merged. Synthesis without FSM recoding, and the merged registers
+  listed for sign-off, are the next step; the tile must then be built again.
 - Partition utilization is 46.34%: with the kit's hold buffers the tree stage
   adds less area than the plain buffers that sized the outline, so the
   outline needs resizing (which moves every tile stage).
