@@ -23,7 +23,8 @@ four-state:
 	sh tests/four_state.sh
 
 # SIGN-OFF, FRONT END
-# Both levels share the tile's bench; the partition's power comes from u_coset3.
+# Both levels share the tile's bench; the partition's power comes from u_coset2,
+# the copy with the highest workload power (make power-copies).
 # Coverage runs with the bench from the RTL freeze on.
 bench:
 	signoff run signoff/afft_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/afft_tile.bench
@@ -87,13 +88,13 @@ handoff: build/afft_tile/final.gds views-afft_tile
 	ls -l $(HANDOFF)/*
 
 # WORKLOAD POWER OF EACH PARTITION COPY
-# The partition's power comes from u_coset3; each copy is run once through
+# The partition's power comes from u_coset2; each copy is run once through
 # sign-off's power check with the bench instance pointed at it.
 POWER_COPIES = build/power_copies
 power-copies: build/afft_coset/final.gds
 	mkdir -p $(POWER_COPIES)
 	for copy in 0 1 2 3; do \
-		sed "s/dut.u_coset3/dut.u_coset$$copy/" designs/afft_coset.json > $(POWER_COPIES)/afft_coset_u$$copy.json && \
+		sed "s/dut.u_coset2/dut.u_coset$$copy/" designs/afft_coset.json > $(POWER_COPIES)/afft_coset_u$$copy.json && \
 		sed "s|designs/afft_coset.json|$(POWER_COPIES)/afft_coset_u$$copy.json|" signoff/afft_coset.toml \
 			> $(POWER_COPIES)/afft_coset_u$$copy.toml && \
 		signoff run $(POWER_COPIES)/afft_coset_u$$copy.toml --only power -j $(SIGNOFF_CORES) \

@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_coset3",
+    "instance": "dut.u_coset2",
     "seconds": 1,
     "plusargs": [
       "+test=workload",

@@ -230,7 +230,7 @@ gds-afft_tile: $(TILE)/final.gds
 
 COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final,$(if $(filter groute,$(COSET_VIEW_SOURCE)),groute,cts))_report.txt
 
-$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/tile_trunk.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
+$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/afft_tile_tree.tcl $(TCL)/tile_trunk.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
 		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/place.stamp $(COSET_INSERTION_REPORT) FORCE
 	$(hash_inputs)
 $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb

@@ -14,10 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # 0.048 um, so macros flush with the north edge still have their pins on track.
 # Rows stop a row short of the north and south edges, which leaves the
 # outermost rails room for their vias to the straps. The outline places the
-# synthesized partition at about 43%, which the clock tree and hold repair
-# raise to about 48%.
-set width [expr {[info exists ::env(COSET_WIDTH)] ? $::env(COSET_WIDTH) : 156.096}]
-set height [expr {[info exists ::env(COSET_HEIGHT)] ? $::env(COSET_HEIGHT) : 101.52}]
+# synthesized partition at 44.6% of its rows, taps included, and the 7.1%
+# that the tree, hold repair and ECO added in run P7 bring it to about 48%.
+set width [expr {[info exists ::env(COSET_WIDTH)] ? $::env(COSET_WIDTH) : 155.904}]
+set height [expr {[info exists ::env(COSET_HEIGHT)] ? $::env(COSET_HEIGHT) : 99.36}]
 set width [expr {round($width / 0.192) * 0.192}]
 set height [expr {round($height / 2.16) * 2.16}]
 set row_inset 0.27

@@ -61,8 +61,17 @@ puts "CTS [llength $regfile_clock_pins] memory and [llength $partition_clock_pin
 # within 80 um left leaf wires that global routing stretched to 88 ps of clock
 # slew at the fast corner, and the default clusters missed setup there by 38 ps.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cluster_size 30
+set cluster_diameter 50
+
+# A level may set its own clusters and buffers, and add a step after the
+# register files are clocked (level_tree_after), in flow/tcl/LEVEL_tree.tcl.
+set level_tree [file dirname [info script]]/${level}_tree.tcl
+if {[file exists $level_tree]} {
+  source $level_tree
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
@@ -221,6 +230,9 @@ foreach entry $regfile_buffers {
 }
 detailed_placement
 global_connect
+if {[llength [info procs level_tree_after]]} {
+  level_tree_after
+}
 
 # PROPAGATED CLOCKS
 # The SDC read again now sees the built tree: the clock is propagated and
@@ -232,15 +244,25 @@ report_insertion $report "CTS tree:"
 report_slack $report "CTS before repair, test ports free:"
 
 # TIMING REPAIR
-# Hold is repaired at both corners with 10 ps in hand, because hold inside the
-# partition reads a few ps worse in flat timing than alone. A second pass
-# after legalization wins back what the moved buffers lost.
+# Setup and hold are repaired at both corners with 10 ps in hand, because
+# paths inside the partition read a few ps worse in flat timing than alone
+# (setup 1.8 ps and hold 4 to 6 ps, run P7 in T5). A second hold pass after
+# legalization wins back what the moved buffers lost.
 # Hold repair may use the kit's hold buffers (HB*), which the exclusion of
 # the weak *xp* cells bars elsewhere. With plain buffers alone, the tile's
 # repair stopped at its cap of new cells (RSZ-0060) after 9,435 buffers,
 # nearly all on scan inputs in the output FIFO, whose entries sit behind
 # clock gates of their own.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 10
+
+# The placement estimate reads a long routed wire at about half its extracted
+# resistance, so one driver over a few hundred um missed the slew limit once
+# routed (scan_chain_3_out, 0.534 ns at SS in run T5). Long wires get
+# repeaters here, ahead of hold repair and routing.
+repair_design -max_wire_length 100
+detailed_placement
+estimate_parasitics -placement
+
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

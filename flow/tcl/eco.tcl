@@ -54,10 +54,11 @@ proc read_routed_parasitics {database} {
 # Sign-off holds register clock pins to 60 ps at the typical corner, and this
 # stage holds them to that at the slow corner. Hold inside a block reads 4 to
 # 6 ps worse in flat timing than in the block alone, so every endpoint keeps
-# 6 ps at the fast corner, and repair aims at 8.
+# 8 ps at the fast corner, and repair aims at 10. Setup keeps 10 ps too.
 set clock_slew_limit 60
-set hold_target 6
-set hold_margin 8
+set hold_target 8
+set hold_margin 10
+set setup_margin 10
 
 proc slew_violators {} {
   set file_name $::build_dir/eco_slew.rpt
@@ -334,10 +335,13 @@ proc centre {points} {
 # into groups: the first stays on the buffer, and each other gets a copy of
 # the buffer fed from the same parent net, so that every sink keeps its depth
 # in the tree.
+# The tile's tree is built for the slew limit with small leaves, and there
+# the copies loaded the leaves' parents up to 290 ps (run T5), so the tile's
+# clock buffers stay where the tree put them.
 set clock_group_sinks 16
 set clock_nets [dict create]
 set moved_cells [dict create]
-foreach pin [clock_slew_violators] {
+foreach pin [expr {$level eq "afft_tile" ? {} : [clock_slew_violators]}] {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
   set cell [get_cells -of_objects $driver]
@@ -522,7 +526,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Port buffers and hold buffers lengthen the port paths, whose budgets leave
 # little room, so setup is repaired after them. Buffers are kept, the port
 # buffers among them.
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 set nets [legalize_round $placed]
 
 set markers_file $build_dir/route_drc.rpt

@@ -34,13 +34,13 @@ report_insertion $report "GROUTE"
 report_slack $report "GROUTE func, before repair:"
 
 # REPAIR
-# Setup, then hold with the tree's 10 ps margin, on global-route parasitics.
+# Setup, then hold, with the tree's 10 ps margins, on global-route parasitics.
 # The moved and added cells are then legalized and their nets routed again
 # incrementally. Repair with incremental routing already open took over
 # 20 minutes without finishing its first hold pass.
 # GROUTE_REPAIR=0 skips it, for a level whose global route still overflows.
 if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement

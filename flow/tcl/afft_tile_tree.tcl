@@ -1,0 +1,3 @@
+# LEAF CLUSTERS
+set cluster_size 30
+set cluster_diameter 50
