@@ -6,8 +6,12 @@ area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Every fault below was shown with a failing case, and its fix is part
 of the specification. Rows DR-1 to DR-13 come from the first pass over the
-plan, rows R2-1 to R2-5 from a second pass over the revised plan, and row
-R3-1 from the first trial synthesis and placement. No requirement was eased.
+plan, rows R2-1 to R2-5 from a second pass over the revised plan, row R3-1
+from the first trial synthesis and placement, and rows F-1 to F-6 from the
+first full build (partition run P7 signed off, tile run T5 open), whose
+changes reach the architecture. Rows R5-1 to R5-15 come from an independent
+review of the specification against the requirements, after those changes.
+No requirement was eased.
 
 The last column names the testbench run (``+test=NAME``), model check or
 script that covers the row once it exists, and says "planned" before that.
@@ -55,7 +59,8 @@ script that covers the row once it exists, and says "planned" before that.
        bump-plan variants on the routed tile reached 0.93% and 1.80% at
        best, with most of the VSS drop along the partitions' M6 pins
        between M7 straps, so denser M7 straps over the partitions are
-       needed. Open.
+       needed. Open. The per-bump rule is dropped and the grid replaced
+       (F-3, F-4).
    * - DR-3
      - The broadcast has no ready. With ``out_tready`` low for 10 cycles
        late in a drain, the next row's load overwrites the coset's last
@@ -168,7 +173,9 @@ script that covers the row once it exists, and says "planned" before that.
      - Floorplan check of pins on track and the channel width.
      - ``tests/check_floorplan.tcl`` at placement and ``make
        own-utilization``: partition pins on track and channels of 11.952 um
-       pass on the routed partition and the routed tile (runs P7 and T5)
+       pass on the routed partition and the routed tile (runs P7 and T5).
+       The outline of F-2 gives a channel of 12.0 um: open, run P8/T6
+       pending.
    * - R2-1
      - Stream port delays were given without clock latency. A neighbour
        paced to our insertion delay launches about 550 ps after our ``clk``
@@ -209,7 +216,9 @@ script that covers the row once it exists, and says "planned" before that.
        ``dut.u_coset3``, and the workload power of every copy
        (``make power-copies``).
      - run P4: 83.6, 84.1, 84.1 and 84.1 mW for copies 0 to 3; copy 3 is
-       within 0.1% of the highest, and copy 0 the lowest
+       within 0.1% of the highest, and copy 0 the lowest. F-4 gives each
+       partition the highest of the four copies at both levels, which in the
+       P7 layout is ``u_coset2`` (83.80 mW).
    * - R2-5
      - Disable and idle were undefined for rows in flight, so a disable in
        mid-row could cut a row or let a twiddle write meet a row.
@@ -231,4 +240,243 @@ script that covers the row once it exists, and says "planned" before that.
        spine, lanes and channel kept and the sensor centred again.
      - CI floorplan check: partition utilization 40 to 46% at placement,
        channel at most 12 um, lanes of at least 12 um beside the keep-out.
-     - ``make check-floorplan``
+     - ``make check-floorplan``. Run P7 ended at 46.44% on this outline, so
+       F-2 replaces it.
+   * - F-1
+     - The plan ran the next row's first Taylor pass beside the current
+       row's last. Pass 1 writes the intermediate SRAM that pass 12 reads, so
+       both need that SRAM's single port in the same cycle.
+     - medium
+     - Passes run serially, with the four inner levels fused into one pass:
+       12 passes, at most 12 x (256 + 8) = 3,168 cycles per row. Passes 1 to
+       11 of the next row run during the FFT and drain.
+     - Model cycle count and SRAM replay of two rows, the Taylor unit
+       testbench, and ``FIGURE codeword_cycles``.
+     - ``taylor_cycles`` in ``model/test_model.py`` passes; the Taylor unit
+       testbench measures 3,106 cycles per row; ``+test=workload`` gives
+       3,348 cycles against 3,400 (sign-off bench of runs P7 and T5)
+   * - F-2
+     - The partition synthesized at 35,850 cells against 26,000 and the
+       tile's own logic at 38,836 against 16,000. On the outline resized for
+       them (R3-1) run P7 ended at 46.44% of the rows against 48%, because
+       the kit's hold buffers took less area than the plain buffers that had
+       sized it.
+     - medium
+     - The synthesized sizes are the planned sizes, and two butterflies stay
+       (one needs 5,888 cycles per row). The outline becomes 155.904 x
+       99.36 um: 44.6% of its rows at the floorplan and about 47.8% after
+       P7's growth of 7.1%. The die follows at 371.904 x 300.768 um, with a
+       12.0 um channel and 12.048 um lanes. The outline goals are locked at
+       15,650 um^2 (partition) and 112,600 um^2 (die).
+     - Trial synthesis record and sign-off counts; floorplan check of final
+       utilization (47.5% to 48.5%), channel and lanes; the die-area goals.
+     - sizes recorded (runs S1, P7 and T5); outline open: run P8/T6 pending
+   * - F-3
+     - 3.5 mW per bump was held as a limit, though the requirements give
+       none. With 380 mW over the tile no grid or bump plan that was tried
+       met it (up to 11.7 mW on one bump in run T5), while the required
+       figure, the IR drop, stood at 3.07% (VDD) and 3.29% (VSS) against
+       1.5%.
+     - medium
+     - Dropped as a limit, and power per bump is reported beside the drop.
+       The pitch is chosen for IR: a 14.4 um checkerboard of 10 um pads,
+       4.0 um M9 straps 7.2 um apart, and M8 as pairs of 2.0 um straps.
+     - Tile sign-off ``ir``; ``make own-ir`` per rail, with power per bump.
+     - open: run P8/T6 pending
+   * - F-4
+     - With the best M8, M9 and bump plan, a study on the routed tile reads
+       0.93% on VDD and 1.80% on VSS against 1.5%. About 9 of VSS's 12.6 mV
+       lies along the partitions' M6 pins between M7 straps 10.8 um apart.
+     - high
+     - Dense M7 straps over the partitions, at a pitch near 5.4 um fixed by
+       the grid run, and no top signal routing over a partition. Each
+       partition draws the highest workload power of the four copies at both
+       levels. The partition's 0.5% (0.487% in P7) is checked again on the
+       outline of F-2, and its M5 and M6 straps are strengthened only if
+       needed. M8 at its 2.0 um maximum width, its 1.0 um gaps at the
+       wide-metal spacing and its density are watched in DRC.
+     - Tile sign-off ``ir`` at 1.5% per rail, VDDA included, and ``drc``;
+       partition sign-off ``ir`` at 0.5%; ``make own-ir``.
+     - open: run P8/T6 pending
+   * - F-5
+     - The north partitions' clock pins were reached about 55 ps after the
+       south ones, and the tile's register tree spread 196 ps (Taylor group
+       registers earliest, Taylor stream registers latest). Flat insertion
+       spanned 414.7 to 610.8 ps against 595 and skew was 196.1 ps against
+       100. The ECO stage's leaf split loaded ``clknet_1_0_0_clk_regs`` to
+       290.2 ps of clock slew at TT against 60, and one port register was
+       clocked 65.3 ps from the port registers' mean against 50.
+     - high
+     - Matched trunk: one branch per spine lane to a split equidistant from
+       its two partitions' clock pins, then identical buffers over equal
+       wire. Both trees balanced to one target latency (pin arrival plus the
+       partition's mean insertion, about 542 ps), gated and ungated subtrees
+       of equal depth, and every port register on its group's subtree. Clock
+       slew met by the tree at the slow corner, with no leaf split at the
+       tile.
+     - ``make own-insertion`` (flat insertion and skew at SS); sign-off
+       ``clocks`` (slew at TT, port skew); flat hold at FF.
+     - open: run P8/T6 pending
+   * - F-6
+     - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
+       setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside
+       ``u_coset3``, hold from ``u_coset1`` to the tile) and by 9.5 ps of
+       hold at FF on 15 endpoints from the tile's configuration registers
+       into ``u_coset2``.
+     - medium
+     - Budgets from the routed tile for each port group and mode, the worst
+       of the four copies, each copy counted from its clock pin's arrival
+       plus the partition's mean insertion, in a generated file beside the
+       partition's SDC. Setup and hold repaired with 10 ps of margin at both
+       levels.
+     - ``make own-flat-timing`` in both modes at SS and FF; partition
+       sign-off of its port budgets.
+     - open: run P8/T6 pending
+   * - R5-1
+     - IR percentages were taken against 0.70 V while the targets are set at
+       SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.
+     - high
+     - The drop is a share of the nominal 0.70 V supply, at which sign-off
+       computes it with the workload power. The IR script also reports it
+       in mV and as a share of 0.63 V for information. Run P7: 3.41 mV,
+       0.49% of 0.70 V.
+     - Sign-off ``ir`` at both levels; ``make own-ir``.
+     - done in spec
+   * - R5-2
+     - On the smaller outline the partition's 0.49% (P7) scaled by area and
+       by the highest copy's power reaches about 0.50% against 0.5%, and the
+       strap decision was left open.
+     - medium
+     - The worst node is the twiddle table register file (3.41 mV, banks
+       2.07 mV), set by how its M4 supply stripes meet the M5 straps, not by
+       cell density, so the outline barely moves it. Checked on P8 with the
+       highest copy, ``u_coset2`` (83.80 mW in P7). If it misses, the M5
+       straps over the register files are strengthened.
+     - Partition sign-off ``ir`` at 0.5%.
+     - open: run P8 pending
+   * - R5-3
+     - Top VSS at 1.5% rested on an expected M7 pitch of about 5.4 um, with
+       no figure behind it.
+     - medium
+     - The grid run fixes the M7 pitch over the partitions, and sign-off
+       holds VSS to 1.5% on it.
+     - Tile sign-off ``ir``; ``make own-ir``.
+     - open: run T6 pending
+   * - R5-4
+     - Trunk 240 ps plus the partition's 351.7 ps gives 591.7 ps against
+       595 ps, 3.3 ps of margin, before the 5% late derate. The 240 ps was
+       not derived.
+     - high
+     - Trunk at most 200 ps to each partition clock pin, so the partition
+       sinks land at 470 to 552 ps, over 40 ps below 595 ps for the ECO
+       stage. Target latency about 500 ps, tile registers and SRAMs between
+       452 and 570 ps. Insertion is measured with the SDC's 5% late derate.
+     - ``make own-insertion`` at SS; sign-off ``clocks``.
+     - open: run T6 pending
+   * - R5-5
+     - The trunk, the partition tree and the tile's delay chain scale
+       differently from SS to FF, so skew at FF can exceed 100 ps and make
+       hold from the tile into a partition worse, and no FF budget was
+       given.
+     - medium-high
+     - The targets are at SS. The flat insertion script reports insertion
+       and skew at TT and FF too, and flat hold at FF is judged by the flat
+       timing script in both modes. No FF skew limit is added.
+     - ``make own-insertion`` at every corner; ``make own-flat-timing`` at
+       FF in both modes.
+     - by design
+   * - R5-6
+     - The corner of ``P(k)`` and ``M`` in the port budgets was not stated.
+       Subtracting the SS mean of 302.4 ps from FF hold arrivals puts the
+       hold budgets off by about 140 ps.
+     - medium
+     - ``-max`` figures use SS arrivals and SS insertion, ``-min`` figures FF
+       arrivals and FF insertion, each copy with its own clock pin arrival
+       at that corner.
+     - Partition sign-off of its port budgets; ``make own-flat-timing``.
+     - open: run P8/T6 pending
+   * - R5-7
+     - The 50 ps port-register rule named no population or corner, and its
+       T5 example was not on a tile port path.
+     - low
+     - As sign-off applies it: registers on port paths within 5% of the
+       period (50 ps) of the port registers' mean arrival, at every corner.
+     - Sign-off ``clocks`` at both levels.
+     - done in spec
+   * - R5-8
+     - A lane's 474 north nets fit only with M3 in use, and the sparse M7
+       strap's share of the tracks could not be checked.
+     - medium
+     - The grid stage gives the M7 straps in the lanes, and the lane track
+       count is restated once the grid run fixes them. The north copy's nets
+       use M3, M5 and M7 in the lane.
+     - Tile global route overflow in the lanes; ``tests/check_floorplan.tcl``.
+     - open: run T6 pending
+   * - R5-9
+     - The clock slew rule (60 ps at TT on register clock pins) did not
+       match the requirement for a clock-path limit measured at every
+       corner and tree pin.
+     - medium
+     - The SDCs set no clock-path transition limit, so that requirement does
+       not apply. Sign-off's 60 ps at TT on register clock pins is the
+       limit, and the tree is built to meet it at the slow corner.
+     - Sign-off ``clocks`` at both levels.
+     - by design
+   * - R5-10
+     - The single data slew limit of 0.32 ns accepted 0.227 to 0.32 ns at
+       SRAM and register file pins, whose Liberty limit is 0.227 ns.
+     - medium
+     - Each pin's Liberty limit: 0.32 ns on standard cells, 0.227 ns on SRAM
+       and register file pins. Macro figures rest on typical-only views and
+       are estimates.
+     - Sign-off ``electrical`` at both levels.
+     - done in spec
+   * - R5-11
+     - 206,291 cells placed flat against about 120,000 in the requirements,
+       and the top at 52,091 against about 16,000, adopted as planned sizes
+       without a recorded deviation.
+     - medium
+     - The requirements' counts are estimates. The deviation and its causes
+       are recorded (F-2): two butterflies per partition, about 5,700 FIFO
+       flops and 3,800 in the Taylor engine, scan, hold and tree buffers.
+       Nothing is added or cut to move the counts.
+     - Trial synthesis record and sign-off cell counts.
+     - done in spec
+   * - R5-12
+     - The sensor corridor puts the sensor's signal shapes in its halo,
+       against the rule of no signal shapes in the keep-out, and was not
+       called an exception.
+     - low-medium
+     - Stated as the one exception. The sensor's pins lie on M4 inside its
+       body, so their nets must cross the halo. The corridor is x 180.784 to
+       191.144 um and y 132.432 to 138.956 um, and the keep-out check allows
+       exactly that rectangle and only the sensor's own nets in it.
+     - ``make own-keepout``; ``tests/check_floorplan.tcl``.
+     - done in spec
+   * - R5-13
+     - VDDA's drop would read 0 mV if the sensor drew no power in the
+       analysis, and VDDA's own limit was not stated.
+     - low
+     - The sensor draws its 0.5 mW on VDDA through sign-off's macro power
+       setting. VDDA's limit is 1.5% at the tile, and the IR script reports
+       its drop.
+     - Tile sign-off ``ir``; ``make own-ir``.
+     - open: run T6 pending
+   * - R5-14
+     - A 10 um pad spans the M9 straps of both rails, so a pad drawn on M9
+       shorts VDD to VSS.
+     - low
+     - The bump plan gives source points on each rail's own M9 strap. Chip
+       integration draws the pads on the Pad layer with V9 only over their
+       own rail's strap. The tile draws no pad shapes.
+     - Tile sign-off ``lvs`` and ``ir`` with the bump plan's sources.
+     - done in spec
+   * - R5-15
+     - The shift-mode inside budget of 10 - 6 = 4 ns left out the setup
+       uncertainty, unlike the ``func`` rule.
+     - low
+     - The uncertainty is deducted: 3.97 ns inside on ``clk`` and 3.9 ns on
+       ``pclk``. On ``clk`` that is up to 2 ns of tile wire and the
+       partition's 1.97 ns.
+     - Sign-off ``sdc`` and timing in ``shift`` at both levels.
+     - done in spec
