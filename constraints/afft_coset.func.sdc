@@ -39,25 +39,10 @@ source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
 # The tile registers both sides of every functional port, so each side gets
-# 550 ps of the period and the spine wire lives in the tile's share.
+# part of the period. The outside delays are the tile's share, measured per
+# port group on the routed tile with the worst of the four copies.
 set core [at_mean_arrival clk]
 
-# Broadcast, configuration and reset
-set inputs [get_ports {bc_valid bc_first bc_data[*] cfg_valid cfg_addr[*] cfg_data[*] rst_n}]
-set_input_delay {*}$core -max 550 $inputs
-set_input_delay {*}$core -min 0 $inputs
-
-# Result and status
-set_input_delay {*}$core -max 550 [get_ports res_credit]
-set_input_delay {*}$core -min 0 [get_ports res_credit]
-set outputs [get_ports {res_valid res_last res_data[*] coset_idle coset_error}]
-set_output_delay {*}$core -max 550 $outputs
-set_output_delay {*}$core -min 0 $outputs
-
-# Scan chains
-# Scan data is not captured in this mode. The chain ends take the same
-# 550 ps as the functional ports.
-set_input_delay {*}$core -max 550 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 550 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Broadcast, configuration and reset, result and status, scan chains
+# Scan data is not captured in this mode.
+source [file join [file dirname [info script]] afft_coset.func.budgets.tcl]

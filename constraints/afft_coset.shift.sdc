@@ -35,27 +35,11 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # CORE CLOCK
-# Functional ports keep their func budgets, which the 10 ns period meets with
-# room to spare.
+# The outside delays are the tile's share in this mode, measured per port
+# group on the routed tile with the worst of the four copies. The tile gives
+# the tester 6 ns of the 10 ns shift period, and the chain ends add the
+# tile's own wire.
 set core [at_mean_arrival clk]
 
-# Broadcast, configuration and reset
-set inputs [get_ports {bc_valid bc_first bc_data[*] cfg_valid cfg_addr[*] cfg_data[*] rst_n}]
-set_input_delay {*}$core -max 550 $inputs
-set_input_delay {*}$core -min 0 $inputs
-
-# Result and status
-set_input_delay {*}$core -max 550 [get_ports res_credit]
-set_input_delay {*}$core -min 0 [get_ports res_credit]
-set outputs [get_ports {res_valid res_last res_data[*] coset_idle coset_error}]
-set_output_delay {*}$core -max 550 $outputs
-set_output_delay {*}$core -min 0 $outputs
-
-# Scan chains
-# The tile gives the tester 6 ns of the 10 ns shift period and its own wire up
-# to 2 ns, so 8 ns lie outside the partition and 2 ns inside, ample for a
-# chain end within 150 um of the pins.
-set_input_delay {*}$core -max 8000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 8000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Broadcast, configuration and reset, result and status, scan chains
+source [file join [file dirname [info script]] afft_coset.shift.budgets.tcl]

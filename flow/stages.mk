@@ -62,6 +62,10 @@ define place_timing
 endef
 
 COSET_ENV = NETLIST=$(COSET_NETLIST) SDC=constraints/afft_coset.func.sdc
+# The partition's SDCs source its port budgets, generated from the routed tile
+# (checks/budgets.mk).
+COSET_SDC = constraints/afft_coset.func.sdc constraints/afft_coset.shift.sdc \
+	constraints/afft_coset.func.budgets.tcl constraints/afft_coset.shift.budgets.tcl
 TILE_ENV = NETLIST=$(TILE_NETLIST) SDC=constraints/afft_tile.func.sdc \
 	PARTITION_VIEWS=$(PARTITION_VIEWS) SENSOR_VIEWS=$(SENSOR_VIEWS)
 
@@ -82,7 +86,7 @@ $(COSET)/pdn.odb: $(COSET)/pdn.stamp $(COSET)/floorplan.odb
 	$(call run_stage,afft_coset,pdn,coset_pdn.tcl,$(COSET_ENV))
 
 $(COSET)/place.stamp: $(COMMON_TCL) $(TCL)/place.tcl $(TCL)/place_timing.tcl $(TCL)/scan_stitch.tcl \
-		constraints/afft_coset.func.sdc constraints/afft_coset.shift.sdc $(COSET)/pdn.stamp FORCE
+		$(COSET_SDC) $(COSET)/pdn.stamp FORCE
 	$(hash_inputs)
 $(COSET)/place.odb: $(COSET)/place.stamp $(COSET)/pdn.odb
 	$(call run_stage,afft_coset,place,place.tcl,$(COSET_ENV) SDC_FREE_TEST=1)
@@ -110,7 +114,7 @@ cts-afft_coset: $(COSET)/cts.odb
 groute-afft_coset: $(COSET)/groute.odb
 
 $(COSET)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
-		constraints/afft_coset.func.sdc constraints/afft_coset.shift.sdc $(COSET)/place.stamp FORCE
+		$(COSET_SDC) $(COSET)/place.stamp FORCE
 	$(hash_inputs)
 $(COSET)/cts.odb: $(COSET)/cts.stamp $(COSET)/place.odb
 	$(call run_stage,afft_coset,cts,cts.tcl,$(COSET_ENV))

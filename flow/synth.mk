@@ -56,7 +56,8 @@ synth-afft_coset: build/afft_coset/synth/1_synth.v
 
 synth-afft_tile: build/afft_tile/synth/1_synth.v
 
-build/afft_coset/synth.stamp: flow/afft_coset/config.mk constraints/afft_coset.func.sdc $(COSET_SOURCES) FORCE
+build/afft_coset/synth.stamp: flow/afft_coset/config.mk constraints/afft_coset.func.sdc constraints/afft_coset.func.budgets.tcl \
+		$(COSET_SOURCES) FORCE
 	$(call hash_synth_inputs,$(COSET_SOURCES))
 
 build/afft_tile/synth.stamp: flow/afft_tile/config.mk flow/scripts/tile_canonicalize.tcl \
