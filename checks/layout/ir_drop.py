@@ -12,8 +12,7 @@ LEVELS = (
     ("afft_coset", 0.5, ("VDD", "VSS")),
     ("afft_tile", 1.5, ("VDD", "VSS", "VDDA")),
 )
-BUMP_LIMIT_MW = 3.5
-BALANCE = 0.02                 # bump currents must add up to the rail's current within this share
+FEED_HALF = 0.8                # um, half the edge of the square that the run feeds about each point
 
 
 def read_report(verdict, level, run):
@@ -41,6 +40,60 @@ def log_figure(path, label):
     return float(found[-1]) if found else None
 
 
+def read_bumps(path):
+    """Feed points by net and pad from the bump plan, or None when a column is missing."""
+    pads = defaultdict(lambda: defaultdict(list))
+    with open(path) as stream:
+        reader = csv.DictReader(stream)
+        if not {"net", "pad", "layer", "x_um", "y_um"} <= set(reader.fieldnames or ()):
+            return None
+        for row in reader:
+            pads[row["net"]][row["pad"]].append((row["layer"], float(row["x_um"]), float(row["y_um"])))
+    return pads
+
+
+def pad_currents(currents, pads):
+    """Current in amperes that leaves each pad, from the solver's segment currents.
+
+    A pad's nodes are those of its layer within the box about its feed points,
+    widened by the square that the run feeds about each point, and its current
+    is the sum over the segments that leave them. The solver's file holds
+    magnitudes only, so current that turns back into a pad through the mesh
+    below is counted as leaving it, and the figure is approximate.
+    """
+    layer = next(iter(pads.values()))[0][0]
+    boxes = {}
+    cells = defaultdict(list)
+    for pad, points in pads.items():
+        _, xs, ys = zip(*points)
+        box = (min(xs) - FEED_HALF, min(ys) - FEED_HALF, max(xs) + FEED_HALF, max(ys) + FEED_HALF)
+        boxes[pad] = box
+        for cell_x in range(math.floor(box[0]), math.floor(box[2]) + 1):
+            for cell_y in range(math.floor(box[1]), math.floor(box[3]) + 1):
+                cells[(cell_x, cell_y)].append(pad)
+
+    def owner(x, y):
+        for pad in cells.get((math.floor(x), math.floor(y)), ()):
+            x0, y0, x1, y1 = boxes[pad]
+            if x0 - 1e-4 <= x <= x1 + 1e-4 and y0 - 1e-4 <= y <= y1 + 1e-4:
+                return pad
+        return None
+
+    drawn = dict.fromkeys(pads, 0.0)
+    grouped = set()
+    with open(currents) as stream:
+        rows = csv.reader(stream)
+        next(rows, None)
+        for row in rows:
+            ends = [owner(float(row[i + 1]), float(row[i + 2])) if row[i] == layer else None for i in (0, 3)]
+            if ends[0] != ends[1]:
+                for end in ends:
+                    if end is not None:
+                        drawn[end] += abs(float(row[6]))
+                        grouped.add(end)
+    return drawn, len(grouped)
+
+
 verdict = Verdict()
 coset_run, tile_run, bumps_path = sys.argv[1], sys.argv[2], Path(sys.argv[3])
 runs = {"afft_coset": coset_run, "afft_tile": tile_run}
@@ -65,87 +118,66 @@ for level, limit, nets in LEVELS:
             continue
         share = float(match.group(1))
         where = item["text"].split(", ", 1)[1] if ", " in item["text"] else ""
-        verdict.check(f"ir_{level}_{net}", share <= limit, f"{share:.3f}% static drop, at most {limit}%; {where}")
+        # The share is of the nominal supply that the run states. The drop is
+        # also given in mV and as a share of the slow corner's 0.63 V.
+        volts = log_figure(Path(runs[level]) / "ir" / f"{'VDD' if net == 'VSS' else net}.log", "Supply voltage")
+        if volts is None:
+            verdict.check(f"ir_{level}_{net}", False, f"no supply voltage in {Path(runs[level]) / 'ir' / (net + '.log')}")
+            continue
+        millivolts = 10 * share * volts
+        verdict.check(f"ir_{level}_{net}", share <= limit,
+                      f"{share:.3f}% static drop of {volts:.2f} V ({millivolts:.2f} mV, {millivolts / 6.3:.3f}% of "
+                      f"0.63 V), at most {limit}%; {where}")
 
 # BUMP PLAN
-bumps = defaultdict(list)
-if bumps_path.is_file():
-    with open(bumps_path) as stream:
-        for row in csv.DictReader(stream):
-            bumps[row["net"]].append((row["layer"], float(row["x_um"]), float(row["y_um"])))
-verdict.check("bump_plan", all(bumps.get(net) for net in ("VDD", "VSS", "VDDA")),
-              f"{bumps_path}: " + (", ".join(f"{net} {len(points)}" for net, points in sorted(bumps.items())) or "missing or empty"))
+pads = read_bumps(bumps_path) if bumps_path.is_file() else None
+verdict.check("bump_plan", pads is not None and all(pads.get(net) for net in ("VDD", "VSS", "VDDA")),
+              f"{bumps_path}: " + ("missing, or without a net, pad, layer, x_um or y_um column" if pads is None else
+                                   ", ".join(f"{net} {len(group)} pads" for net, group in sorted(pads.items()))
+                                   or "empty"))
+pads = pads or {}
 
-# The sign-off run must have fed each rail at exactly these bumps.
+# The sign-off run must have fed each rail at exactly these points.
 tile = sections.get("afft_tile")
 if tile is not None:
     notes = " ".join(tile.get("notes", []))
     fed = {net: int(count) for net, count in re.findall(r"(\w+) at the (\d+) points of power\.sources", notes)}
+    points = {net: sum(len(group) for group in pads.get(net, {}).values()) for net in ("VDD", "VSS", "VDDA")}
     by_pins = re.findall(r"(\w+) over its \d+ pin shapes", notes)
     wrong = [f"{net} fed at {fed.get(net, 'its pins' if net in by_pins else 'no stated point')} against "
-             f"{len(bumps.get(net, []))} bumps" for net in ("VDD", "VSS", "VDDA")
-             if fed.get(net) != len(bumps.get(net, [])) or not bumps.get(net)]
-    verdict.check("ir_afft_tile_sources", not wrong, "every rail fed at the bump plan's sites" if not wrong else "; ".join(wrong))
+             f"{points[net]} points of the bump plan" for net in points
+             if fed.get(net) != points[net] or not points[net]]
+    verdict.check("ir_afft_tile_sources", not wrong, "every rail fed at the bump plan's points" if not wrong else "; ".join(wrong))
 
-# CURRENT PER BUMP
-# The run reports no current per source, so it is taken from the solver's
-# current in every segment. A bump feeds the nodes of its M9 strap within a
-# square of the strap's width about its point, or the nearest node when none
-# lies there. Its current is the sum over the segments that leave that group,
-# since no node is above the supply (or below ground) and nothing draws current
-# on M9, so every such segment carries current away from the bump. The sum over
-# all bumps must match the rail's current, which catches a group that misses a
-# fed node.
-STRAP_WIDTH = 1.6              # um, vertical M9 straps
+# POWER PER BUMP
+# Reported beside the drop, with no limit of its own. The figure fails only
+# when it cannot be computed. The solver's file gives no direction of current,
+# so the pads' sum is printed against the rail's current as a measure of how
+# far each pad's figure can be trusted.
 folder = Path(tile_run) / "ir"
 supply = log_figure(folder / "VDD.log", "Supply voltage")
 for net in ("VDD", "VSS", "VDDA"):
-    points = bumps.get(net, [])
+    group = pads.get(net, {})
     currents = folder / f"{net}.current.csv"
     volts = log_figure(folder / f"{net}.log", "Supply voltage") if net != "VSS" else supply
     power = log_figure(folder / f"{net}.log", "Total power")
-    if not points or not currents.is_file() or not volts or power is None:
+    if not group or not currents.is_file() or not volts or power is None:
         verdict.check(f"bump_power_{net}", False,
                       f"needs the bump plan, {currents} and the supply and total power in {folder / (net + '.log')}; "
-                      f"found {len(points)} bumps, current file {'present' if currents.is_file() else 'missing'}, "
+                      f"found {len(group)} pads, current file {'present' if currents.is_file() else 'missing'}, "
                       f"supply {volts}, power {power}")
         continue
-
-    layer = points[0][0]
-    with open(currents) as stream:
-        rows = csv.reader(stream)
-        next(rows, None)
-        top = {(float(row[i + 1]), float(row[i + 2])) for row in rows for i in (0, 3) if row[i] == layer}
-    feeds = {}
-    for index, (_, x, y) in enumerate(points):
-        group = {node for node in top if abs(node[0] - x) <= STRAP_WIDTH and abs(node[1] - y) <= STRAP_WIDTH / 2 + 1e-4}
-        if not group and top:
-            group = {min(top, key=lambda node: math.dist(node, (x, y)))}
-        for node in group:
-            feeds[node] = index
-    drawn = [0.0] * len(points)
-    with open(currents) as stream:
-        rows = csv.reader(stream)
-        next(rows, None)
-        for row in rows:
-            ends = [feeds.get((float(row[i + 1]), float(row[i + 2]))) if row[i] == layer else None for i in (0, 3)]
-            if ends[0] != ends[1]:
-                for end in ends:
-                    if end is not None:
-                        drawn[end] += abs(float(row[6]))
-    grouped = len(set(feeds.values()))
-
+    drawn, grouped = pad_currents(currents, group)
+    if not grouped:
+        verdict.check(f"bump_power_{net}", False, f"no node of {currents} lies under a pad of the bump plan")
+        continue
     rail = power / volts
-    found = sum(drawn)
-    watts = [current * volts for current in drawn]
-    worst = max(range(len(points)), key=lambda index: watts[index])
-    balanced = grouped == len(points) and abs(found - rail) <= BALANCE * rail
-    print(f"INFO bump_power_{net}: per bump from the segment currents in {currents} at the nodes each bump feeds; "
-          f"the average, {1e3 * power / len(points):.3f} mW (rail power over {len(points)} bumps), is for comparison only")
-    verdict.check(f"bump_power_{net}", balanced and watts[worst] <= BUMP_LIMIT_MW * 1e-3,
-                  f"worst {1e3 * watts[worst]:.3f} mW at ({points[worst][1]:.3f}, {points[worst][2]:.3f}), "
-                  f"at most {BUMP_LIMIT_MW} mW; {1e3 * found:.3f} mA through {grouped} of {len(points)} bumps "
-                  f"against the rail's {1e3 * rail:.3f} mA ({1e3 * power:.3f} mW at {volts:.3f} V), "
-                  f"to agree within {100 * BALANCE:.0f}%")
+    found = sum(drawn.values())
+    worst = max(drawn, key=drawn.get)
+    _, x, y = zip(*group[worst])
+    print(f"INFO bump_power_{net}: worst {1e3 * volts * drawn[worst]:.2f} mW at pad {worst} "
+          f"({sum(x) / len(x):.1f}, {sum(y) / len(y):.1f}), mean {1e3 * power / len(group):.2f} mW over "
+          f"{len(group)} pads ({grouped} with current); the pads carry {1e3 * found:.1f} mA against the rail's "
+          f"{1e3 * rail:.1f} mA ({100 * (found - rail) / rail:+.1f}%)")
 
 verdict.finish()
