@@ -73,19 +73,66 @@ record:
 	$(MAKE) --no-print-directory signoff-afft_tile SIGNOFF_FLAGS=--record
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, and the
-# sensor's views, collected under build/handoff.
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of
+# both levels with the partition's budgets, the sensor's views and the flat
+# timing reports, collected under build/handoff with a MANIFEST of sha256
+# sums. The SPEF comes from each level's sign-off extraction and the reports
+# from own-flat-timing and own-insertion, so both must have run. A missing
+# file fails the target.
 HANDOFF = build/handoff
 handoff: build/afft_tile/final.gds views-afft_tile
-	rm -rf $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor
-	mkdir -p $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor
+	rm -rf $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor $(HANDOFF)/MANIFEST
+	mkdir -p $(HANDOFF)/afft_coset $(HANDOFF)/afft_tile $(HANDOFF)/thermal_voltage_sensor $(HANDOFF)/timing
 	for level in afft_coset afft_tile; do \
-		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ && \
-		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib build/$$level/views/$${level}_budgets.sdc $(HANDOFF)/$$level/ && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+		cp build/$$level/final.gds build/$$level/final.v $(HANDOFF)/$$level/ && \
+		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_budgets.sdc $(HANDOFF)/$$level/ && \
+		for corner in slow typical fast; do \
+			cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+		done && \
+		for corner in SS TT FF; do \
+			cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+		done && \
+		for mode in func shift; do \
+			cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/ || exit 1; \
+			for budgets in $$(grep -o "$$level[.a-z]*budgets\.tcl" constraints/$$level.$$mode.sdc | sort -u); do \
+				cp constraints/$$budgets $(HANDOFF)/$$level/ || exit 1; \
+			done; \
+		done || exit 1; \
 	done
-	cp views/thermal_voltage_sensor.lef views/thermal_voltage_sensor_*.lib models/thermal_voltage_sensor_model.sv $(HANDOFF)/thermal_voltage_sensor/
-	ls -l $(HANDOFF)/*
+	cp views/thermal_voltage_sensor.lef views/thermal_voltage_sensor_ss.lib views/thermal_voltage_sensor_tt.lib \
+		views/thermal_voltage_sensor_ff.lib models/thermal_voltage_sensor_model.sv $(HANDOFF)/thermal_voltage_sensor/
+	for report in afft_tile_flat_summary.txt afft_tile_flat_insertion.txt \
+		$(foreach corner,$(FLAT_INSERTION_CORNERS),afft_tile_flat_insertion_$(corner).rpt) \
+		$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(foreach report,$(FLAT_TIMING_REPORTS),afft_tile_flat_$(mode)_$(corner).$(report).rpt))); do \
+		if [ ! -s $(FLAT_HANDOFF)/$$report ]; then echo "flat timing report $(FLAT_HANDOFF)/$$report missing"; exit 1; fi; \
+		[ $(FLAT_HANDOFF)/$$report -ef $(HANDOFF)/timing/$$report ] || cp $(FLAT_HANDOFF)/$$report $(HANDOFF)/timing/ || exit 1; \
+	done
+	@{ \
+		echo "# Ainslie-AFFT hand-off, from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+		echo "# Check with: sha256sum -c MANIFEST"; \
+		echo "#"; \
+		echo "# The kit's SRAM and register file Liberty views are typical only. The Liberty"; \
+		echo "# views of afft_tile and afft_coset time every path through an SRAM or register"; \
+		echo "# file on them, at every corner, with a 10% derate, so those arcs and the flat"; \
+		echo "# timing figures through them are estimates."; \
+		for level in afft_coset afft_tile; do \
+			if cmp -s build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/FF.spef && \
+			   cmp -s build/signoff/$$level/parasitics/SS.spef build/signoff/$$level/parasitics/TT.spef; then \
+				echo "# $$level: the SS, TT and FF SPEF files hold one extraction, since the kit has one set of rules."; \
+			fi; \
+		done; \
+		echo "# The SDC files source the sign-off command's sdc.tcl for at_mean_arrival, the"; \
+		echo "# mean register clock arrival that every port budget counts from."; \
+		ls $(HANDOFF)/afft_coset/afft_coset.*.budgets.tcl > /dev/null 2>&1 \
+			|| echo "# afft_coset has no per-mode budgets file, so its SDC carries the budgets itself."; \
+		echo "# The sensor's LEF, Liberty and model are the project's own, written from the"; \
+		echo "# sensor's specified figures. Its layout comes from its owners, and the tile GDS"; \
+		echo "# leaves the sensor cell empty."; \
+		echo; \
+		cd $(HANDOFF) && find afft_coset afft_tile thermal_voltage_sensor timing -type f | LC_ALL=C sort | xargs sha256sum; \
+	} > $(HANDOFF)/MANIFEST.new
+	@mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@grep -vc '^#' $(HANDOFF)/MANIFEST | xargs printf "%s lines in $(HANDOFF)/MANIFEST\n"
 
 # WORKLOAD POWER OF EACH PARTITION COPY
 # The partition's power comes from u_coset2; each copy is run once through

@@ -22,6 +22,7 @@ FLAT_MODES ?= func shift
 FLAT_TIMING_CORNERS ?= slow fast
 FLAT_INSERTION_CORNERS ?= slow typical fast
 FLAT_PATHS ?= 50
+FLAT_DETAIL ?= 5
 
 # Clock targets of the tile, port to any flop or SRAM clock pin
 FLAT_INSERTION_MAX_PS ?= 595
@@ -30,7 +31,7 @@ FLAT_SKEW_MAX_PS ?= 100
 FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_HANDOFF=$(FLAT_HANDOFF) FLAT_LIBERTY=$(FLAT_DIR)/liberty \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_COSET_NETLIST=$(FLAT_COSET_NETLIST) \
 	FLAT_TILE_PARASITICS=$(FLAT_TILE_PARASITICS) FLAT_COSET_PARASITICS=$(FLAT_COSET_PARASITICS) \
-	FLAT_SENSOR_VIEWS=$(FLAT_SENSOR_VIEWS) FLAT_PATHS=$(FLAT_PATHS) \
+	FLAT_SENSOR_VIEWS=$(FLAT_SENSOR_VIEWS) FLAT_PATHS=$(FLAT_PATHS) FLAT_DETAIL=$(FLAT_DETAIL) \
 	FLAT_INSERTION_MAX_PS=$(FLAT_INSERTION_MAX_PS) FLAT_SKEW_MAX_PS=$(FLAT_SKEW_MAX_PS)
 
 # SEQUENTIAL VIEWS
@@ -48,13 +49,16 @@ $(FLAT_DIR)/liberty/%.lib: $(FLAT_KIT_LIB)/%.lib
 
 # TIMING
 # One session for each mode and corner. Every session runs, and the target
-# fails afterwards if any of them missed or could not run.
+# fails afterwards if any of them missed or could not run, or if one of its
+# hand-off reports is missing.
+FLAT_TIMING_REPORTS = setup hold summary ports sensor crossings u_coset0 u_coset1 u_coset2 u_coset3
+
 own-flat-timing: $(FLAT_SEQUENTIAL)
 	@mkdir -p $(FLAT_DIR) $(FLAT_HANDOFF)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_TIMING_CORNERS); do \
-			rm -f $(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
+			rm -f $(FLAT_DIR)/timing_$${mode}_$$corner.txt $(FLAT_HANDOFF)/afft_tile_flat_$${mode}_$$corner.*.rpt; \
 			echo "flat timing $$mode $$corner: log in $(FLAT_DIR)/timing_$${mode}_$$corner.log"; \
 			env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/afft_tile.$$mode.sdc \
 				$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing/timing.tcl \
@@ -64,6 +68,12 @@ own-flat-timing: $(FLAT_SEQUENTIAL)
 				printf "%-5s %-7s did not finish  FAIL\n" $$mode $$corner > $(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
 				status=1; \
 			fi; \
+			for report in $(FLAT_TIMING_REPORTS); do \
+				if [ ! -s $(FLAT_HANDOFF)/afft_tile_flat_$${mode}_$$corner.$$report.rpt ]; then \
+					printf "%-5s %-7s report %s missing  FAIL\n" $$mode $$corner $$report >> $(FLAT_DIR)/timing_$${mode}_$$corner.txt; \
+					status=1; \
+				fi; \
+			done; \
 		done; \
 	done; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_TIMING_CORNERS); do \
@@ -78,7 +88,7 @@ own-insertion: $(FLAT_SEQUENTIAL)
 	@mkdir -p $(FLAT_DIR) $(FLAT_HANDOFF)
 	@status=0; \
 	for corner in $(FLAT_INSERTION_CORNERS); do \
-		rm -f $(FLAT_DIR)/insertion_$$corner.txt; \
+		rm -f $(FLAT_DIR)/insertion_$$corner.txt $(FLAT_HANDOFF)/afft_tile_flat_insertion_$$corner.rpt; \
 		echo "flat insertion $$corner: log in $(FLAT_DIR)/insertion_$$corner.log"; \
 		env $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/afft_tile.func.sdc \
 			$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit checks/flat_timing/insertion.tcl \
@@ -86,6 +96,10 @@ own-insertion: $(FLAT_SEQUENTIAL)
 		if [ ! -s $(FLAT_DIR)/insertion_$$corner.txt ]; then \
 			grep -E "^Error|^FLAT" $(FLAT_DIR)/insertion_$$corner.log | tail -5; \
 			printf "insertion %-7s did not finish  FAIL\n" $$corner > $(FLAT_DIR)/insertion_$$corner.txt; \
+			status=1; \
+		fi; \
+		if [ ! -s $(FLAT_HANDOFF)/afft_tile_flat_insertion_$$corner.rpt ]; then \
+			printf "insertion %-7s report missing  FAIL\n" $$corner >> $(FLAT_DIR)/insertion_$$corner.txt; \
 			status=1; \
 		fi; \
 	done; \

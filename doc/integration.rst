@@ -4,14 +4,22 @@ Ainslie-AFFT integration notes
 Ainslie-AFFT is a Reed-Solomon encoder tile, rate 1/4 over GF(2^64), placed
 16 times on the proof accelerator. Rows of 1,024 coefficients arrive on a
 256-bit AXI4-Stream and codewords of 4,096 symbols leave on a 512-bit
-AXI4-Stream, both at 1.0 GHz, and software controls the tile over APB on its
-own clock. The tile is 360 x 298 um. It contains four copies of the hardened
-partition ``afft_coset`` and the thermal and voltage sensor as a black box.
-What is seen at the ports and registers is specified in *Ainslie-AFFT
-interface*, and the design in *Ainslie-AFFT specification*.
+AXI4-Stream, both on ``clk`` at 1.0 GHz, and software controls the tile over
+APB on ``pclk``. The tile contains four copies of the hardened partition
+``afft_coset`` and the thermal and voltage sensor as a black box. What is seen
+at the ports and registers is specified in *Ainslie-AFFT interface*, and the
+design in *Ainslie-AFFT specification*.
+
+These notes describe the tile of the current plan, whose outline follows from
+the resized partition (*Ainslie-AFFT specification*, Floorplan). Figures
+measured on a layout come from the previous build, runs P7 and T5, whose die
+was 372.288 x 305.04 um, and are marked as such.
 
 Views
 -----
+
+``make handoff`` collects the views under ``build/handoff`` with a
+``MANIFEST`` that gives the sha256 of every file and the notes below.
 
 .. list-table::
    :header-rows: 1
@@ -21,102 +29,182 @@ Views
      - ``afft_coset``
      - ``thermal_voltage_sensor``
    * - GDS
-     - yes, with the sensor cell left empty
+     - yes, sensor cell left empty
      - yes
      - from the sensor's owners
    * - LEF
      - yes
-     - yes
+     - yes (partition abstract)
      - yes
    * - Liberty
-     - slow, fast, typical
-     - slow, fast, typical
+     - slow, typical, fast
+     - slow, typical, fast
      - ss, tt, ff
    * - Verilog
-     - netlist
-     - netlist
-     - stub with ports only, and a behavioural model
+     - final netlist
+     - final netlist
+     - behavioural model
    * - SPEF
-     - yes
-     - yes
+     - SS, TT, FF
+     - SS, TT, FF
      -
    * - SDC
      - ``func``, ``shift``
-     - ``func``, ``shift``
+     - ``func``, ``shift``, budgets per mode
      -
+
+- The SPEF files are sign-off's extraction of each level. The kit has one set
+  of extraction rules, so the three corners carry the same parasitics.
+- The SRAM and register file Liberty views of the kit are typical only. Every
+  timing arc of the tile and partition Liberty views that runs through an
+  SRAM is therefore an estimate, and carries a 10% derate.
+- The SDC files source the sign-off command's ``sdc.tcl``, whose
+  ``at_mean_arrival`` gives the mean register clock arrival from which every
+  port budget counts.
+- ``build/handoff/timing`` holds the flat timing reports across both levels
+  (see What was run).
+
+Outline and layers
+------------------
+
+The tile is a rectangle of 371.904 x 300.768 um (111,857 um^2), wider than
+tall, with its origin at the lower left corner. The views describe it in R0.
+It uses every routing layer inside its outline: M1 to M7 for signals and
+supply straps, M8 and M9 for its supply mesh. The chip routes no signal over
+the tile and connects it only at its edge pins and its bumps.
 
 Pins
 ----
 
-.. list-table::
+Signal pins are 0.240 um deep and sit on every second track of their layer,
+spread evenly over the range given. The south edge faces the network router,
+and the west edge the APB and the clock grid. Within a bus the lowest bit is
+nearest the lower end of the range.
+
+.. list-table:: Pin map (x along the south edge, y along the west edge)
    :header-rows: 1
 
-   * - interface
-     - ports
+   * - ports
+     - pins
      - edge
+     - range (um)
      - layers
-   * - input stream
-     - ``in_tdata[255:0]``, ``in_tvalid``, ``in_tlast``, ``in_tready``
-     - south, just west of the middle (x 180 um)
+   * - ``in_tready``, ``in_tlast``, ``in_tvalid``, then ``in_tdata[255:0]``
+     - 259
+     - south
+     - x 87.660 to 101.776
      - M5, M7
-   * - output stream
-     - ``out_tdata[511:0]``, ``out_tvalid``, ``out_tlast``, ``out_tready``
-     - south, just east of the middle
+   * - ``out_tdata[511:0]``, then ``out_tvalid``, ``out_tlast``,
+       ``out_tready``
+     - 515
+     - south
+     - x 186.512 to 214.672
      - M5, M7
-   * - APB
-     - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
-       ``prdata[31:0]``, ``pready``, ``pslverr``
-     - west, y 40 to 88 um
-     - M4
-   * - clocks and resets
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - west, top of the group
-     - M4
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[20:0]``, ``scan_out[20:0]``
+   * - ``scan_out[20:0]``
+     - 21
      - west
+     - y 40.044 to 47.436
      - M4
-   * - supply
-     - ``VDD``, ``VSS``, ``VDDA``
-     - bumps over the tile
-     - M9
+   * - ``scan_in[20:0]``
+     - 21
+     - west
+     - y 47.820 to 55.308
+     - M4
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - west
+     - y 55.692, 56.076
+     - M4
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - 34
+     - west
+     - y 56.460 to 68.844
+     - M4
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``
+     - 47
+     - west
+     - y 69.228 to 86.412
+     - M4
+   * - ``presetn``, ``pclk``, ``rst_n``, ``clk``
+     - 4
+     - west
+     - y 86.796, 87.180, 87.564, 87.948
+     - M4
 
-Both streams lie within 60 um of the middle of the south edge, so the router
-that serves the tile should face that point.
+The input pins lie under the channel between the two row-buffer SRAMs,
+where the input stage registers them. The output pins start just east of the
+die's vertical axis (x 185.952 um). ``clk`` is the topmost west pin, nearest
+the clock trunk along the strip's north side.
 
-Clocks and resets
------------------
-
-- ``clk`` runs at 1.0 GHz, and at 100 MHz in shift mode. Insertion from the
-  tile's ``clk`` pin to any flop or SRAM clock pin is at most 595 ps at SS
-  (the tile's budget is 550 ps), and skew is at most 100 ps. The tile matches
-  its neighbours on the shared clock grid, so ``clk`` must reach our pin in
-  step with theirs.
-- ``pclk`` runs at 200 MHz, and at 100 MHz in shift mode. It is asynchronous
-  to ``clk`` and has no insertion limit.
-- ``rst_n`` and ``presetn`` are active low and may change at any time. Each is
-  synchronized inside the tile, either can be asserted alone, and their
-  minimum lengths are in the interface note.
-
-Power
+Clock
 -----
 
-- VDD and VSS come from bumps in a checkerboard over the whole tile, on its
-  M9 mesh. The pitch is at most 22.4 um at the planned 3.5 W/mm^2 over the
-  partitions and is fixed from the first workload power.
-- VDDA is a separate net at core voltage for the sensor, 0.5 mW, fed from its
-  own bump at the centre of the tile. It must not be joined to VDD in the
-  chip's grid.
-- Static IR drop is at most 2% per rail inside the tile, VDDA included,
-  counted from the bumps. The chip must deliver the supply at the bumps.
+``clk`` runs at 1.0 GHz in ``func`` and 10 ns in ``shift``, and ``pclk`` at
+5.0 ns and 10 ns. The two are asynchronous in both modes.
+
+The tile's clock tree is balanced to one target latency from the ``clk`` pin
+to every flop and SRAM clock pin, about 502 ps at SS. It is made of at most
+200 ps of matched trunk to each partition's clock pin and the partition's
+mean insertion of about 302 ps beyond it (*Ainslie-AFFT specification*, Clock
+tree). The limits are 595 ps of insertion and 100 ps of skew across the flat
+tile at SS, measured with the SDC's 5% late derate.
+Neighbours on the shared grid must be built to the same target latency,
+because every port budget counts from the mean clock arrival at our port
+registers. A neighbour with more insertion than ours loses the difference from
+its budget, and one with less gains it at setup and loses it at hold.
+
+.. list-table:: Flat insertion of the previous build (T5 with P7), slow corner
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min (ps)
+     - max (ps)
+     - spread (ps)
+   * - every flop and SRAM clock pin
+     - 30,868
+     - 414.7
+     - 610.8
+     - 196.1
+   * - tile registers and SRAMs
+     - 11,984
+     - 414.7
+     - 610.8
+     - 196.1
+   * - ``u_coset0`` (SW)
+     - 4,721
+     - 470.9
+     - 553.0
+     - 82.1
+   * - ``u_coset1`` (SE)
+     - 4,721
+     - 465.0
+     - 547.0
+     - 82.0
+   * - ``u_coset2`` (NW)
+     - 4,721
+     - 522.5
+     - 604.8
+     - 82.4
+   * - ``u_coset3`` (NE)
+     - 4,721
+     - 524.0
+     - 606.4
+     - 82.5
+
+T5 misses both limits. Its trunk reached the first cell inside the south
+partitions' clock pins at 205 to 211 ps and the north ones at 254 ps, and
+its register tree was not balanced (Taylor group registers from 414.7 ps,
+Taylor stream registers up to 610.8 ps). The current
+plan replaces both (*Ainslie-AFFT design review*, F-5), and no layout of it
+has been measured yet. ``pclk`` has no insertion limit.
 
 Port budgets
 ------------
 
-Budgets are outside delays, counted from the mean clock arrival at the tile's
-port registers. A neighbour whose insertion delay matches ours therefore
-sees exactly these figures, and one with more insertion loses the
-difference.
+Budgets are outside delays counted from the mean clock arrival at the tile's
+port registers, at SS with 5% OCV. Hold is checked on every port with no
+outside delay.
 
 .. list-table::
    :header-rows: 1
@@ -125,11 +213,11 @@ difference.
      - clock
      - ``func``
      - ``shift``
-   * - input stream, both directions
+   * - ``in_tdata``, ``in_tvalid``, ``in_tlast`` in, ``in_tready`` out
      - ``clk``
      - 400 ps
      - 400 ps
-   * - output stream, both directions
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast`` out, ``out_tready`` in
      - ``clk``
      - 500 ps
      - 500 ps
@@ -137,15 +225,96 @@ difference.
      - ``pclk``
      - 2.0 ns
      - 2.0 ns
-   * - ``scan_in``, ``scan_out``
-     - ``clk`` (chain 4 on ``pclk``)
+   * - ``scan_in``, ``scan_out`` (chain 4 on ``pclk``, the rest on ``clk``)
+     - as listed
      - 300 ps
      - 6 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - asynchronous, 1 ns inside to the first synchronizer flop
+     - asynchronous, 5 ns inside to the reset tree
 
-Modes
+The output stream's 500 ps is meant for a consumer two tiles away. The
+partition's own budgets are internal to the tile and come from the routed
+tile per port group and mode.
+
+Power
 -----
 
+- VDD and VSS come from bumps in a checkerboard of 14.4 um, centred on the
+  die, each a 10 um square pad. The tile draws no pad shapes: chip
+  integration draws each pad on the Pad layer, with V9 only over the M9 strap
+  of the pad's own rail, because a 10 um pad spans a strap of each rail. M9
+  straps are 4.0 um wide and 7.2 um apart. Sites whose pad would leave the die,
+  or whose strap the sensor's grid cuts away, are left out. The exact sites
+  are in ``signoff/afft_tile.bumps.toml``, written by the power grid stage.
+- VDDA is a separate net at core voltage for the sensor, 0.5 mW, fed from its
+  own bump at the die centre (185.952, 150.384 um), over the sensor. It must
+  never be joined to VDD in the chip's grid.
+- Static IR drop is at most 2% per rail, VDDA included, as a share of the
+  nominal 0.70 V. The drops of the two levels add, so the limit is shared as
+  1.5% in the tile (from the bumps to the partitions' M6 supply pins and the
+  top's cells) and 0.5% in the partition. VDDA has only the tile's share.
+  The chip must deliver the nominal supply at the bumps.
+- Workload power of the previous build was about 380 mW for the tile, with
+  83.7 mW in each partition (T5).
+
+Sensor and keep-out
+-------------------
+
+The sensor is a 24 x 24 um macro at the die centre, body x 173.952 to
+197.952 um and y 138.432 to 162.432 um. Its 6 um keep-out, x 167.952 to
+203.952 and y 132.432 to 168.432 um, holds no cells, and no signal shapes on
+M1 to M7 apart from the sensor's own nets in a corridor south of its pin row.
+Only VDDA and VSS straps cross it on M8. The tile GDS leaves the sensor cell
+empty, so the sensor's layout from its owners must be merged at the chip, and
+LVS of the merged tile must connect VDDA.
+
+Resets and start-up
+-------------------
+
+Both resets are active low and are synchronized inside the tile for assertion
+as well as release, so each clock must run while its reset is low. Either can
+be asserted alone.
+
+#. With ``clk`` and ``pclk`` running, hold ``rst_n`` low for at least 40 ns
+   and ``presetn`` low for at least 200 ns. Both lengths are minimums for
+   every reset, at power-up and later (*Ainslie-AFFT interface*, Clocks and
+   resets).
+#. Release them in either order. The core leaves reset by the fifth ``clk``
+   edge after ``rst_n`` rises, and APB accesses are accepted from the sixth
+   ``pclk`` edge after ``presetn`` rises.
+#. Load all 55 entries of every coset's twiddle table over APB while the tile
+   is disabled and idle, since the tables have no reset and are unknown after
+   power-up.
+#. Set ``CTRL.ENABLE``. ``in_tready`` stays low until then.
+
+In ``test_mode`` each reset port drives its reset tree directly, bypassing its
+synchronizer, and must be low for at least one cycle of its clock.
+
+Scan and test
+-------------
+
+The tile has full scan with 21 chains, none crossing a clock domain. SRAMs,
+the sensor and the synchronizer flops are not on the chains.
+
 .. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 0 to 3
+     - ``clk``
+     - top core logic
+   * - 4
+     - ``pclk``
+     - APB slave
+   * - ``5 + 4c`` to ``8 + 4c``
+     - ``clk``
+     - partition ``u_coset<c>``
+
+.. list-table:: Modes
    :header-rows: 1
 
    * - mode
@@ -161,17 +330,28 @@ Modes
      - 1
      - both 10 ns
 
-In ``test_mode`` both resets bypass their synchronizers, so the tester drives
-the reset trees directly. The tile has 21 scan chains. Chains 0 to 3 run on
-``clk`` in the top, chain 4 on ``pclk``, and chains ``5 + 4c`` to ``8 + 4c``
-through partition ``c``.
+Every clock gate opens while ``scan_en`` is high, so every gated register
+shifts. The tester has 6 ns of the 10 ns shift period at every chain end. The
+final netlists of both levels flushed all 21 chains in the project's scan
+shift simulation (P7 and T5).
 
-Not yet delivered
------------------
+What was run
+------------
 
-The first layout is placement only. Routing, the tile GDS, SPEF, the tile's
-Liberty and netlist from the routed design, flat timing with extracted
-parasitics and sign-off come later. The partition abstract that exists now is
-written from the placed partition with estimated parasitics. The SRAM Liberty
-views are typical only, so every timing figure through an SRAM is an estimate
-that carries a 10% derate.
+- Pin ranges are computed from the rules of the tile floorplan script for the
+  current outline. The same computation for the T5 die reproduces every
+  signal pin of T5's LEF, layer and position. No layout of the current outline
+  has been built to GDS yet, so its LEF is not yet available to check them
+  against.
+- Flat timing and insertion ran on the routed T5 with P7
+  (``make own-flat-timing own-insertion``, sign-off extractions of both levels).
+  The tile missed flat setup by 0.2 ps on one endpoint at SS and hold by
+  9.5 ps on 15 endpoints at FF, and insertion spanned 414.7 to 610.8 ps at SS.
+  The reports per path group, per port, per partition copy, for the sensor
+  interface and for the clock crossings, and insertion per sink group, are the
+  ones in the hand-off.
+- Not run on the current plan: routing, sign-off, IR drop with the 14.4 um
+  bump grid on a routed tile, DRC of its M8 straps, flat timing and insertion.
+  T5 itself is not signed off (clocks, electrical and IR open), so its figures
+  here describe the previous build only.
+- No chip-level check has been run with these views.

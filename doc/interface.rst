@@ -316,31 +316,256 @@ Sensor. ``SENSOR_REQUEST`` starts one conversion of the selected quantity.
 Where requests meet
 -------------------
 
+Every place where two requests can reach one register, memory or handshake
+in the same cycle, or cross each other, is listed here with its outcome. The
+last column names the RTL that decides it. Normal traffic comes first, then
+resets.
+
+Registers shared by APB and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+APB carries one access at a time, so two APB accesses never meet. The
+meetings are between an APB access and the core, which holds the enable,
+the errors and the twiddle tables.
+
 .. list-table::
    :header-rows: 1
+   :widths: 25 45 30
 
    * - requests
      - outcome
-   * - twiddle write while the FFT reads the table
-     - cannot happen: the write needs a disabled, idle tile, else ``pslverr``
-   * - ``CTRL.ENABLE`` cleared with rows in flight
-     - the row being received is completed, every accepted row is encoded
-       and drained, then the tile is idle
-   * - ``CTRL.ENABLE`` set while rows drain
-     - new rows are accepted at once
-   * - APB write that needs the core during a core reset
-     - ``pslverr``; the core is unchanged
-   * - APB read during a core reset
-     - completes normally; ``STATUS.CORE_RESET`` reads 1
-   * - sensor request during a conversion
-     - ``pslverr``; the running conversion is unaffected
+     - RTL
+   * - ``CTRL`` write while rows arrive
+     - The core applies the new enable when its request synchronizer has seen
+       the request. After a clear, a row whose first beat is taken up to one
+       ``clk`` edge later is still a started row, and every started row is
+       accepted to its end, encoded and drained. After a set, the first beat
+       can be taken on the second ``clk`` edge after the core applies it.
+     - ``afft_control`` ``enable_q``; ``afft_stream_in`` ``ready_q`` is
+       registered from ``accept_rows``
+   * - ``CTRL`` or ``STATUS`` read after a ``CTRL`` write
+     - The write completes only after the core has applied it, and the
+       acknowledge and the status cross by synchronizers of equal depth, so
+       every read that starts after the write completes returns the new
+       enable.
+     - ``afft_control`` ``ack`` rises with ``enable_q``; ``afft_apb``
+       ``u_ack_sync``, ``u_status_sync``
+   * - ``ERROR`` write of 1 to a bit and a new error of that kind in the same
+       ``clk`` cycle
+     - The new error wins, the bit stays set.
+     - ``afft_control`` ``errors_q <= (errors_q & ~error_clear) | error_set``
+   * - ``ERROR`` read while an error is raised
+     - Each bit is exact on its own and at most three ``pclk`` cycles old, so
+       a read can miss an error raised in the last few cycles. It is seen on
+       the next read.
+     - ``afft_apb`` ``u_status_sync``
+   * - ``TWIDDLE_WRITE`` while the tile is enabled or not idle (a run)
+     - ``pslverr``, no table changes. The core checks ``enable_q`` low and
+       ``idle_q`` high in the cycle in which it acts on the request.
+     - ``afft_control`` ``twiddle_allowed``, ``ack_ok``
+   * - ``TWIDDLE_WRITE`` that is allowed, then ``CTRL.ENABLE`` set
+     - The table write reaches every selected partition two ``clk`` edges
+       after the core acts, before the acknowledge has crossed back, so it is
+       always in the table before the enable can be set. No row can reach a
+       partition between the check and the write, because a disabled, idle
+       tile keeps ``in_tready`` low.
+     - ``afft_control`` ``cfg_valid``; ``afft_coset`` ``cfg_valid_q``
+   * - ``TWIDDLE_LOW`` or ``TWIDDLE_HIGH`` written right after a
+       ``TWIDDLE_WRITE``
+     - Free order. ``TWIDDLE_WRITE`` copies both holding registers when its
+       access starts and holds the copy until the core acknowledges, so later
+       writes change only the next entry.
+     - ``afft_apb`` ``req_twiddle``
+   * - A core write while the previous request's acknowledge is still high
+       (after an APB reset cut that request)
+     - The new request is raised only when the old acknowledge has fallen, so
+       the core never takes one request for another. The access waits.
+     - ``afft_apb`` ``req <= ~ack_sync``
+
+Sensor
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - RTL
+   * - ``SENSOR_REQUEST`` write while a conversion runs
+     - ``pslverr``. ``SELECT`` keeps its value and the running conversion goes
+       on.
+     - ``afft_apb`` ``local_error``
+   * - ``SENSOR_RESULT`` read while the result arrives
+     - A read returns the registers as they were at the start of its access.
+       ``CODE``, ``VALID`` and ``SELECT`` change on one ``pclk`` edge, so a
+       read returns either the previous state or the whole new result, never
+       a mix. Poll until ``VALID`` is 1.
+     - ``afft_apb`` ``prdata`` loaded on ``start``; result registers
+   * - ``SENSOR_RESULT`` read after a new ``SENSOR_REQUEST``
+     - ``VALID`` reads 0 from the completion of the request until the new
+       result is stored. ``STATUS.SENSOR_BUSY`` is 1 over the same time.
+     - ``afft_apb`` ``result_valid``, ``sensor_busy``
+   * - ``valid`` from the sensor while no conversion is expected
+     - Ignored. Only a conversion that the APB logic started is stored.
+     - ``afft_apb`` ``sensor_busy && sensor_valid``
+
+Streams and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - RTL
+   * - A new row while both row-buffer halves are full
+     - ``in_tready`` stays low until the Taylor engine releases a half. The
+       first beat of a row is taken no earlier than the fifth ``clk`` edge
+       after the previous row's last beat.
+     - ``afft_stream_in`` ``start_allowed``, ``SETTLE_CYCLES``;
+       ``afft_row_buffer`` ``wr_ready``
+   * - Row commit and Taylor release in the same cycle
+     - Both take effect, on different halves. A half is never written and read
+       in one cycle.
+     - ``afft_row_buffer`` ``full``, assertions on ``fill_half`` and
+       ``read_half``
    * - ``out_tready`` low during a drain
-     - the drain stalls, no symbol is lost or repeated, and the next row's
-       load waits for the drain to end
-   * - ``in_tlast`` early, late or missing
-     - see Framing
-   * - ``ERROR`` clear and a new error in the same cycle
-     - the new error wins: its bit stays set
+     - The port register holds its beat, the beat behind it waits in the spare
+       register, and the FIFOs stop returning credits, so the partitions stop
+       sending. No symbol is lost or repeated. The next row's load waits for
+       the drain to end.
+     - ``afft_stream_out`` ``advance``, ``spare_load``
+   * - Result credit returned and a new result beat in the same cycle
+     - Both count. A partition may spend a credit in the cycle in which it
+       arrives. The top returns a credit one cycle after the beat leaves its
+       FIFO, and a beat never arrives at a full FIFO entry.
+     - ``afft_coset_drain``
+       ``credits <= credits - issue + credit``; ``afft_stream_out``
+       ``credit_q``, ``a_no_overflow``
+   * - Beat arriving in a FIFO and the head leaving it in the same cycle
+     - Both take effect, on different entries.
+     - ``afft_stream_out`` ``write_select``, ``read_select``
+
+Memories
+~~~~~~~~
+
+A read of the word that is written in the same cycle is undefined on the
+register files (the models return X). The design never does it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - memory
+     - outcome
+     - RTL
+   * - Row buffer, two single-port 256 x 256 halves
+     - The stream writes the fill half, the Taylor engine reads the other.
+       They never share a half in a cycle.
+     - ``afft_row_buffer`` assertions
+   * - Taylor intermediates, two single-port 256 x 256
+     - Each pass reads one and writes the other, and passes run one after
+       another, so neither is read and written in one cycle.
+     - ``afft_taylor`` assertions on ``intermediate_read`` and
+       ``intermediate_write``
+   * - Coefficient banks, eight 128 x 64, one read and one write port each
+     - A bank may be read and written in one cycle, never at one address. In
+       natural order a stage reads a word at least 122 cycles after the stage
+       before wrote it, the FFT reads a word at least 128 cycles after the
+       load wrote it, and the drain reads a symbol at least 250 cycles after
+       its last write-back. Load, FFT and drain never overlap, so their writes
+       and reads never share a port.
+     - ``afft_coset`` ``a_port_collision``, ``a_write_source``
+   * - Twiddle table, 64 x 64, one read and one write port
+     - A table write reaches a partition only while the tile is disabled and
+       idle, when the stage caches are not fetching, so a write never meets
+       a read.
+     - ``afft_control`` ``a_twiddle_quiet``; ``afft_twiddle``
+       ``fetch_active``
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The top never produces the cases below the first row. The partition still
+gives them a defined outcome, which its own bench checks (``+test=malformed``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - RTL
+   * - Broadcast row to a partition and its previous row still in the FFT or
+       drain
+     - Cannot happen. The top starts a row only when all four partitions have
+       reported busy and then idle again after the previous one.
+     - ``afft_control`` ``broadcast_state``
+   * - ``bc_valid`` while the partition is busy
+     - The beat is dropped and ``coset_error`` pulses, which sets
+       ``ERROR.COSET``.
+     - ``afft_coset_load`` ``error``
+   * - ``bc_first`` while a row is loading
+     - The short row is dropped, a new row starts with this beat, and
+       ``coset_error`` pulses.
+     - ``afft_coset_load`` ``accept_first``
+   * - ``bc_valid`` without ``bc_first`` while no row is loading
+     - The beat is dropped and ``coset_error`` pulses.
+     - ``afft_coset_load`` ``accept_next``
+
+Resets during traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+The reset table under Clocks and resets gives the full effect of each reset.
+Where a reset meets traffic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - requests
+     - outcome
+     - RTL
+   * - ``rst_n`` during an input row
+     - ``in_tready`` falls before any logic behind it resets, so no beat is
+       taken and then lost. After the reset the tile counts the next beat as
+       beat 0, and the source's remaining beats end in an early
+       ``in_tlast``, which drops them.
+     - ``afft_reset_sync`` ``port_enable``; ``afft_stream_in``
+   * - ``rst_n`` during an output codeword
+     - ``out_tvalid`` falls before the output logic resets. The beats already
+       taken stay with the consumer, no ``out_tlast`` follows for that
+       codeword, and the next codeword starts at its beat 0.
+     - ``afft_reset_sync`` ``port_enable``; ``afft_stream_out``
+   * - ``rst_n`` during an APB write to ``CTRL``, ``ERROR`` or
+       ``TWIDDLE_WRITE``
+     - The access ends with ``pslverr``. The write may or may not have taken
+       effect. The enable and errors are cleared by the reset either way, and
+       a twiddle entry may have been written.
+     - ``afft_apb`` ``pending`` and ``core_in_reset``
+   * - APB access while the core is in reset
+     - Reads complete normally and ``STATUS.CORE_RESET`` reads 1. Writes to
+       ``CTRL``, ``ERROR`` and ``TWIDDLE_WRITE`` end with ``pslverr`` and no
+       effect. The other registers are written as usual.
+     - ``afft_apb`` ``core_write`` with ``core_in_reset``
+   * - APB access in the first cycles after ``rst_n`` rises
+     - Reads complete. Core writes end with ``pslverr`` until the APB side
+       sees the core out of reset, at most three ``pclk`` edges later.
+     - ``afft_apb`` ``u_core_reset_sync``
+   * - ``presetn`` during a core write
+     - The access is abandoned and the request falls. The core acts on the
+       request if its synchronizer had already seen it, so the write may or
+       may not take effect. The held fields have no reset and stay stable
+       while the core may still sample them.
+     - ``afft_apb`` held request fields
+   * - ``presetn`` during a sensor conversion
+     - The conversion finishes and its result is dropped. With ``presetn``
+       shorter than its minimum length, that result could be stored as the
+       result of the next request, which is why the minimum covers a whole
+       conversion.
+     - ``afft_apb`` sensor block
 
 Test ports
 ----------

@@ -21,11 +21,26 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
 }
 set memories [get_cells -hierarchical -filter {ref_name =~ fakeram* || ref_name =~ fakeregfile*}]
+set memory_pins [dict create]
 foreach pin [get_pins -of_objects $memories -filter {is_clock == 1}] {
   dict set sinks [get_full_name $pin] $pin
+  dict set memory_pins [get_full_name $pin] 1
 }
 if {[dict size $sinks] == 0} {
   error "clk reaches no register"
+}
+
+# A register that neither clock reaches has no arrival, so it is counted as
+# a sink that clk does not reach.
+set on_pclk [dict create]
+foreach pin [all_registers -clock pclk -edge_triggered -clock_pins] {
+  dict set on_pclk [get_full_name $pin] 1
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $sinks $name] && ![dict exists $on_pclk $name]} {
+    dict set sinks $name $pin
+  }
 }
 
 # LATE ARRIVALS
@@ -98,4 +113,96 @@ foreach pin $unclocked {
   puts $listing [format "%8s %s" none $pin]
 }
 close $listing
+
+# HAND-OFF REPORT
+# Insertion and spread per sink group: the tile's registers by unit, its
+# SRAMs, and each partition copy's registers and register files. A group
+# that cannot be measured fails the session.
+set broken {}
+set sink_groups [dict create]
+foreach entry $arrivals {
+  set name [lindex $entry 1]
+  set memory [dict exists $memory_pins $name]
+  if {[regexp {^(u_coset\d)/} $name -> copy]} {
+    set group [expr {$memory ? "$copy register files" : "$copy registers"}]
+  } elseif {$memory} {
+    set group "tile SRAMs"
+  } else {
+    set units {}
+    foreach part [split [lindex [split $name /] 0] .] {
+      if {![regexp {^u_\w+$} $part]} {
+        break
+      }
+      lappend units $part
+    }
+    set group [expr {[llength $units] ? "tile [join $units .]" : "tile, outside any unit"}]
+  }
+  dict lappend sink_groups $group $entry
+}
+foreach group {"tile SRAMs" "u_coset0 registers" "u_coset0 register files" "u_coset1 registers"
+               "u_coset1 register files" "u_coset2 registers" "u_coset2 register files"
+               "u_coset3 registers" "u_coset3 register files"} {
+  if {![dict exists $sink_groups $group]} {
+    lappend broken "no sinks in $group"
+  }
+}
+
+# Clock entry of each copy, read at the first cell that its clk pin drives
+set entries {}
+foreach copy {u_coset0 u_coset1 u_coset2 u_coset3} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $copy/clk] -filter {direction == input}]
+  set latest {}
+  foreach pin $loads {
+    if {[get_property $pin is_hierarchical]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend latest $arrival
+      set load [get_full_name $pin]
+    }
+  }
+  if {![llength $latest]} {
+    lappend broken "no clock arrival inside $copy/clk"
+    continue
+  }
+  lappend entries [format "%-8s %3d loads of clk, latest %6.1f ps at %s" $copy [llength $latest] \
+    [tcl::mathfunc::max {*}$latest] $load]
+}
+
+set report [open $::env(FLAT_HANDOFF)/afft_tile_flat_insertion_$corner.rpt w]
+puts $report "Flat clock insertion of afft_tile from the clk port, $corner corner"
+puts $report "tile netlist $::env(FLAT_TILE_NETLIST), parasitics $::env(FLAT_TILE_PARASITICS)"
+puts $report "partition netlist $::env(FLAT_COSET_NETLIST), parasitics $::env(FLAT_COSET_PARASITICS)"
+puts $report ""
+foreach line $lines {
+  puts $report $line
+}
+puts $report "\nSINK GROUPS (latest rising arrival at each clock pin, ps)"
+puts $report [format "%-34s %6s %7s %7s %7s %7s  %s" group sinks min max mean spread "earliest / latest sink"]
+foreach group [lsort [dict keys $sink_groups]] {
+  set members [dict get $sink_groups $group]
+  lassign [figures $members] group_earliest group_latest group_mean group_spread
+  puts $report [format "%-34s %6d %7.1f %7.1f %7.1f %7.1f  %s" $group [llength $members] \
+    $group_earliest $group_latest $group_mean $group_spread [lindex $members 0 1]]
+  puts $report [format "%-34s %6s %7s %7s %7s %7s  %s" "" "" "" "" "" "" [lindex $members end 1]]
+}
+puts $report "\nPARTITION CLOCK ENTRY"
+foreach line $entries {
+  puts $report $line
+}
+foreach problem $broken {
+  puts $report "MISSING $problem"
+}
+close $report
+
+if {[llength $broken]} {
+  foreach problem $broken {
+    puts "FLAT report section missing: $problem"
+  }
+  set summary [open $::env(FLAT_DIR)/insertion_$corner.txt a]
+  puts $summary [format "insertion %-7s report  %d sections not produced  FAIL" $corner [llength $broken]]
+  close $summary
+  exit 1
+}
 exit [expr {$verdict eq "FAIL"}]
