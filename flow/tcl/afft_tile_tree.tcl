@@ -1,3 +1,294 @@
 # LEAF CLUSTERS
-set cluster_size 30
-set cluster_diameter 50
+# Sign-off holds register clock pins to 60 ps at the typical corner. Leaves of
+# 30 flops within 50 um reached 233.7 ps once routed (run T5), so the tile's
+# leaves are smaller and tighter than the partition's.
+set cluster_size 16
+set cluster_diameter 25
+
+# CLOCK TREE WALK
+# Every flop clock pin below the clock port, with the nearest clock gate above
+# it and the buffer or gate that drives it. The partition trunk is left out.
+proc register_tree_sinks {port_net} {
+  set sinks {}
+  set frontier [list [list $port_net {}]]
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net gate
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set driver [$driver getInst]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match clktrunk* [$inst getName]]} {
+        continue
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend frontier [list [[$inst findITerm GCLK] getNet] $inst]
+      } elseif {[string match BUF* $master]} {
+        lappend frontier [list [[$inst findITerm Y] getNet] $gate]
+      } elseif {[$iterm isClocked]} {
+        lappend sinks [list $iterm $gate $driver]
+      }
+    }
+  }
+  return $sinks
+}
+
+# One delay buffer ahead of an input pin of the tree, beside its cell.
+proc delay_ahead {iterm name} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A pure leaf is delayed ahead of its buffer. Flops that share a net with
+# other branches first get a buffer of their own.
+proc leaf_input {sink_iterms driver name} {
+  global block
+  set net [[lindex $sink_iterms 0] getNet]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![$iterm isClocked]} {
+      set leaf 0
+    }
+  }
+  if {$leaf && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    return [list [$driver findITerm A] 0]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_out]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $sink_iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation {*}[[[lindex $sink_iterms 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] 1]
+}
+
+# GATE OUTPUT BUFFERS
+# The clock gate is ICGx1, and the tree builder put its subtree's root up to
+# 42 um away. Once routed, such a wire made the gate's subtree 73 ps later
+# (u_taylor.u_stream.u_read_gate, trial at global route). Every gate therefore
+# drives only a BUFx12f beside it, which drives the subtree.
+proc buffer_gate_outputs {port_net} {
+  global block
+  set gates [dict create]
+  foreach sink [register_tree_sinks $port_net] {
+    set gate [lindex $sink 1]
+    if {$gate ne ""} {
+      dict set gates $gate 1
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set index 0
+  foreach gate [dict keys $gates] {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set buffer [odb::dbInst_create $block $master clkgate_buffer_$index]
+    set net [odb::dbNet_create $block clkgate_buffer_${index}_out]
+    $net setSigType CLOCK
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "CTS $index clock gates buffered at their outputs"
+}
+
+# REGISTER TREE BALANCE
+# Groups are the subtrees below each clock gate and the ungated leaves. The
+# goal is the latest group's mean arrival. Each earlier group gets a chain of
+# delay buffers ahead of its gate or leaf, sized at about 17 ps a stage, and a
+# second round mends what the first missed by more than half a stage. The goal
+# stays fixed, since a group pushed past it would otherwise raise it again.
+proc group_means {groups sta_pins} {
+  estimate_parasitics -placement
+  set means [dict create]
+  dict for {key iterms} $groups {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+      set arrival [get_property [dict get $sta_pins $iterm] arrival_max_rise]
+      if {$arrival > -1e9 && $arrival < 1e9} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$count} {
+      dict set means $key [expr {$total / $count}]
+    }
+  }
+  return $means
+}
+
+proc balance_register_tree {port_net} {
+  global flop_pins
+  buffer_gate_outputs $port_net
+  set sta_pins [dict create]
+  foreach pin $flop_pins {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set groups [dict create]
+  foreach sink [register_tree_sinks $port_net] {
+    lassign $sink iterm gate driver
+    if {[dict exists $sta_pins $iterm]} {
+      dict lappend groups [expr {$gate ne "" ? [list $gate {}] : [list {} $driver]}] $iterm
+    }
+  }
+  if {![dict size $groups]} {
+    error "no flop found below the clock port"
+  }
+  set inputs [dict create]
+  set index 0
+  dict for {key iterms} $groups {
+    lassign $key gate driver
+    if {$gate ne ""} {
+      dict set inputs $key [list [$gate findITerm CLK] 0]
+    } else {
+      dict set inputs $key [leaf_input $iterms $driver clkleaf_$index]
+      incr index
+    }
+  }
+
+  set means [group_means $groups $sta_pins]
+  set goal [tcl::mathfunc::max {*}[dict values $means]]
+  set added [delay_early_groups $groups $inputs $means $goal 9.0 $sta_pins group]
+  puts "CTS balance: $added delay buffers in [dict size $groups] groups"
+
+  # Leaves
+  # The Taylor unit's gates each clock 256 or 512 flops spread over 100 um,
+  # and their subtrees alone spread over 80 ps (trial at the tree stage). So
+  # every leaf, gated or not, that still sits more than 12 ps before the goal
+  # is delayed as well.
+  set leaves [dict create]
+  foreach sink [register_tree_sinks $port_net] {
+    lassign $sink iterm gate driver
+    if {[dict exists $sta_pins $iterm]} {
+      dict lappend leaves $driver $iterm
+    }
+  }
+  set means [group_means $leaves $sta_pins]
+  set inputs [dict create]
+  dict for {driver mean} $means {
+    if {$mean < $goal - 12.0} {
+      dict set inputs $driver [leaf_input [dict get $leaves $driver] $driver clkleaf_$index]
+      incr index
+    }
+  }
+  set leaf_added [delay_early_groups [dict filter $leaves script {key value} {dict exists $inputs $key}] \
+    $inputs $means $goal 12.0 $sta_pins leaf]
+  puts "CTS balance: $leaf_added delay buffers in [dict size $inputs] of [dict size $leaves] leaves"
+}
+
+# Delay chains for the early groups, sized by the stage delay, with a second
+# round for what the first missed. A new leaf buffer counts as one stage.
+proc delay_early_groups {groups inputs means goal tolerance sta_pins kind} {
+  set stage_delay 17.0
+  set added 0
+  for {set round 0} {$round < 2} {incr round} {
+    set early 0
+    dict for {key iterms} $groups {
+      set mean [dict get $means $key]
+      if {$mean >= $goal - $tolerance} {
+        continue
+      }
+      lassign [dict get $inputs $key] input created
+      set stages [expr {round(($goal - $mean) / $stage_delay) - $created}]
+      dict set inputs $key [list $input 0]
+      incr early
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        delay_ahead $input clk${kind}_delay_$added
+        incr added
+      }
+    }
+    puts [format "CTS balance %s round %d: %d %ss, means %.1f to %.1f ps, goal %.1f ps, %d early" $kind $round \
+      [dict size $means] $kind [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
+      $goal $early]
+    if {!$early} {
+      break
+    }
+    set means [group_means $groups $sta_pins]
+  }
+  return $added
+}
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 50 ps of their mean. Scan
+# chains are stitched by location, so a chain's last flop can be any register
+# of the tile, such as u_taylor.u_group.g_register[2].term[233], whose output
+# drives scan_out[1]. A port register more than 25 ps early gets a delay
+# buffer of its own between its leaf and its clock pin, which keeps it behind
+# its clock gate.
+proc level_tree_after {} {
+  global flop_pins
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin $flop_pins {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] $pin
+    }
+  }
+  set port_pins [dict create]
+  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {[dict exists $registers $name]} {
+      dict set port_pins $name [dict get $registers $name]
+    }
+  }
+  if {![dict size $port_pins]} {
+    error "no register on a port path of clk"
+  }
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict map {name pin} $port_pins {get_property $pin arrival_max_rise}]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early [dict keys [dict filter $arrivals script {name arrival} {expr {$arrival < $mean - 25.0}}]]
+    set late [dict keys [dict filter $arrivals script {name arrival} {expr {$arrival > $mean + 25.0}}]]
+    puts [format "CTS port registers round %d: %d, mean %.1f ps, %.1f to %.1f ps, %d early, %d late" \
+      $round [dict size $port_pins] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength $early] [llength $late]]
+    if {![llength $early]} {
+      break
+    }
+    foreach name $early {
+      delay_ahead [sta::sta_to_db_pin [dict get $port_pins $name]] clkport_$added
+      incr added
+    }
+  }
+  detailed_placement
+  puts "CTS port registers: $added delay buffers"
+}

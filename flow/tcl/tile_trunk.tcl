@@ -1,13 +1,15 @@
 # PARTITION TRUNK
-# At the tile, the partitions' clock pins hang on a trunk of their own, which
-# runs from the port east along the strip's north side to the foot of the
-# spine. There it feeds a buffer beside each south clock pin, because a pin
-# loads about 19 fF, and a buffer in each spine lane, which drives a north
-# pin. Buffers stand about 90 um apart, so each clock pin is four buffers from
-# the port. With one more buffer below the keep-out and one beside each north
-# pin, those pins were clocked 75 ps after the south ones, and lane buffers
-# 23 um further north were 18 ps later. The buffers sit on fixed points of the
-# floorplan and are legalized with the rest.
+# At the tile, the partitions' clock pins hang on a trunk of their own. It runs
+# from the port east along the strip's north side to the foot of the spine,
+# where one buffer per spine lane drives a branch up that lane to a split
+# buffer. The split stands level with the midpoint between the lane's south
+# and north clock pins, so the two identical buffers beside those pins are
+# reached over the same length of wire, and all four pins sit five buffers
+# from the port. In run T5 the north pins hung one buffer further out than
+# the south ones, and were clocked 55 ps later.
+# Every point is taken from the floorplan in the database: the partitions and
+# their clock pins, the sensor keep-out (the placement blockage over the
+# sensor) and the lanes between them.
 set dbu [$block getDbUnitsPerMicron]
 proc add_clock_buffer {name master_name x y input_net} {
   global block dbu
@@ -20,25 +22,103 @@ proc add_clock_buffer {name master_name x y input_net} {
   $buffer setPlacementStatus PLACED
   return $net
 }
-set port_net [[$block findBTerm clk] getNet]
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set net [add_clock_buffer clktrunk_0 $trunk_buffer 2.0 85.0 $port_net]
-set net [add_clock_buffer clktrunk_1 $trunk_buffer 94.0 85.0 $net]
-set foot [add_clock_buffer clktrunk_2 $trunk_buffer 186.0 88.0 $net]
-set lane_west [add_clock_buffer clktrunk_lane_west $trunk_buffer 162.0 165.0 $foot]
-set lane_east [add_clock_buffer clktrunk_lane_east $trunk_buffer 210.0 165.0 $foot]
+
+proc box_centre {box} {
+  global dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Floorplan points
+set west_edge {}
+set east_edge {}
+set strip_top {}
 foreach iterm $partition_clock_pins {
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  set side [expr {$pin_x < 186.0 ? -1 : 1}]
-  if {$pin_y > 150.0} {
-    $iterm connect [expr {$side < 0 ? $lane_west : $lane_east}]
+  set box [[$iterm getInst] getBBox]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set inst_centre [lindex [box_centre $box] 0]
+  if {$pin_x > $inst_centre} {
+    set west_edge [expr {[$box xMax] / double($dbu)}]
   } else {
-    set name clktrunk_[string map {. _} [$inst getName]]
-    $iterm connect [add_clock_buffer $name $trunk_buffer [expr {$pin_x - $side * 4.0}] $pin_y $foot]
+    set east_edge [expr {[$box xMin] / double($dbu)}]
   }
+  set bottom [expr {[$box yMin] / double($dbu)}]
+  set strip_top [expr {$strip_top eq "" ? $bottom : min($strip_top, $bottom)}]
+}
+if {$west_edge eq "" || $east_edge eq ""} {
+  error "the partition clock pins do not face a spine from both sides"
+}
+set axis [expr {($west_edge + $east_edge) / 2.0}]
+
+set sensor {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "thermal_voltage_sensor"} {
+    set sensor $inst
+  }
+}
+if {$sensor eq ""} {
+  error "no sensor instance for the keep-out"
+}
+lassign [box_centre [$sensor getBBox]] sensor_x sensor_y
+set keep_out {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $sensor_x * $dbu && [$box xMax] >= $sensor_x * $dbu &&
+      [$box yMin] <= $sensor_y * $dbu && [$box yMax] >= $sensor_y * $dbu} {
+    set keep_out [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+if {$keep_out eq ""} {
+  error "no placement blockage over the sensor"
+}
+set lane_x [dict create \
+  west [expr {($west_edge + [lindex $keep_out 0]) / 2.0}] \
+  east [expr {([lindex $keep_out 2] + $east_edge) / 2.0}]]
+
+# Each lane's pins, south and north
+set lane_pins [dict create west {} east {}]
+foreach iterm $partition_clock_pins {
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  dict lappend lane_pins [expr {$pin_x < $axis ? "west" : "east"}] [list $pin_y $pin_x $iterm]
+}
+
+# Strip
+# Buffers stand about 90 um apart, from beside the port to the foot, on the
+# strip's north side. A stage costs about 33 ps at the slow corner in LVT,
+# which put the pins 229 ps from the port and the partitions' latest flops at
+# 581 ps, too near the 595 ps limit. So the pitch is held to 95 um, which saves
+# a stage on the strip, and the trunk's ten buffers are SLVT (pins at 195 ps).
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set port_net [[$block findBTerm clk] getNet]
+lassign [box_centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set trunk_y [expr {$strip_top - 3.0}]
+set buffer_pitch 95.0
+set first_x [expr {$port_x + 2.0}]
+set segments [expr {int(ceil(($axis - $first_x) / $buffer_pitch - 1e-6))}]
+set net [add_clock_buffer clktrunk_0 $trunk_buffer $first_x $trunk_y $port_net]
+for {set index 1} {$index < $segments} {incr index} {
+  set x [expr {$first_x + $index * ($axis - $first_x) / $segments}]
+  set net [add_clock_buffer clktrunk_$index $trunk_buffer $x $trunk_y $net]
+}
+set strip_net $net
+
+# Lanes
+set foot_gap 1.5
+foreach lane {west east} side {-1 1} {
+  set pins [lsort -real -index 0 [dict get $lane_pins $lane]]
+  if {[llength $pins] != 2} {
+    error "the $lane lane has [llength $pins] partition clock pins, not two"
+  }
+  set foot [add_clock_buffer clktrunk_foot_$lane $trunk_buffer \
+    [expr {$axis + $side * $foot_gap}] $trunk_y $strip_net]
+  set split_y [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2.0}]
+  set split [add_clock_buffer clktrunk_split_$lane $trunk_buffer [dict get $lane_x $lane] $split_y $foot]
+  foreach entry $pins {
+    lassign $entry pin_y pin_x iterm
+    set name clktrunk_[string map {. _} [[$iterm getInst] getName]]
+    $iterm connect [add_clock_buffer $name $trunk_buffer [expr {$pin_x - $side * 4.0}] $pin_y $split]
+  }
+  puts [format "CTS %s lane: split at (%.1f, %.1f), pins at y %.1f and %.1f" \
+    $lane [dict get $lane_x $lane] $split_y [lindex $pins 0 0] [lindex $pins 1 0]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -48,6 +128,15 @@ foreach iterm $partition_clock_pins {
   lappend pin_arrivals [get_property $pin arrival_max_rise]
   puts [format "CTS %s clock pin at %.1f ps" [[$iterm getInst] getName] [lindex $pin_arrivals end]]
 }
+
+# TILE TREE BALANCE
+# The tree builder gives the clock gates a tree of their own and the ungated
+# flops another. In run T5 the gates sat 10 to 17 buffers from the port and
+# their subtrees 3 to 4 below them, so the Taylor group's registers were the
+# earliest and the ungated flops the latest, and the tile's registers spread
+# over 139 ps at the tree stage. The subtrees are balanced to one latency here
+# (flow/tcl/afft_tile_tree.tcl), ahead of the root delay.
+balance_register_tree $port_net
 
 # ROOT DELAY
 # The partition's own tree, from its clock pin to its sinks, is longer than
@@ -66,7 +155,7 @@ if {$partition_mean eq ""} {
 set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $partition_mean}]
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clktrunk_0"} {
+  if {![string match clktrunk* [[$iterm getInst] getName]]} {
     lappend tree_loads $iterm
   }
 }
@@ -74,11 +163,13 @@ lassign [[[lindex $tree_loads 0] getInst] getLocation] root_x root_y
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set feed_net $port_net
 set stages 0
+set previous {}
 while {1} {
   estimate_parasitics -placement
-  set mean [expr {[tcl::mathop::+ {*}[timed_arrivals $flop_pins]] / [llength [timed_arrivals $flop_pins]]}]
+  set arrivals [timed_arrivals $flop_pins]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   puts [format "CTS root delay %d stages: tile flops' mean %.1f ps, partitions' mean %.1f ps" $stages $mean $target]
-  if {$mean > $target - 12.0 || $stages >= 16} {
+  if {$mean > $target - 9.0 || $stages >= 16} {
     break
   }
   set buffer [odb::dbInst_create $block $delay_master clkdelay_$stages]
