@@ -535,15 +535,14 @@ if {![file exists $markers_file]} {
 }
 set markers [read_markers $markers_file]
 set before [llength $markers]
-if {$before > $marker_limit} {
-  report_line "ECO $before router markers is over $marker_limit, so only the edited nets are rerouted"
-} elseif {$before} {
-  # Every signal net with a wire within 1 um of a marker that is left is
-  # routed again, not only the nets that the marker names.
+
+# Every signal net with a wire within 1 um of a marker is routed again, not
+# only the nets that the marker names.
+proc nets_near_markers {markers nets} {
   set boxes {}
   foreach marker $markers {
     lassign $marker names layer x0 y0 x1 y1
-    lappend boxes [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
+    lappend boxes [list [expr {$x0 - $::dbu}] [expr {$y0 - $::dbu}] [expr {$x1 + $::dbu}] [expr {$y1 + $::dbu}]]
     foreach name $names {
       set net [find_net $name]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -552,15 +551,32 @@ if {$before > $marker_limit} {
     }
   }
   if {[llength $boxes]} {
-    foreach net [$block getNets] {
+    foreach net [$::block getNets] {
       if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [wire_in_boxes [$net getWire] $boxes]} {
         dict set nets [$net getName] $net
       }
     }
   }
-  report_line "ECO [llength $boxes] router markers left, [dict size $nets] nets to reroute with those around them"
+  return $nets
+}
+
+if {$before > $marker_limit} {
+  report_line "ECO $before router markers is over $marker_limit, so only the edited nets are rerouted"
+} elseif {$before} {
+  set nets [nets_near_markers $markers $nets]
+  report_line "ECO $before router markers left, [dict size $nets] nets to reroute with those around them"
 }
 set after [route_round $nets]
+
+# Markers that the round leaves get one more pass with the nets around them.
+# In run P8 a round that had to retry for a pin without access point left
+# 57 markers that the router held from its 24th to its 40th iteration.
+if {$after > $before && $after <= $marker_limit} {
+  global_route -start_incremental
+  set nets [nets_near_markers [read_markers $build_dir/eco_drc.rpt] [dict create]]
+  report_line "ECO $after markers left by the round, [dict size $nets] nets around them routed again"
+  set after [route_round $nets]
+}
 
 # An ECO that leaves more markers than it found is dropped, and the routed
 # database stands.
