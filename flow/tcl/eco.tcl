@@ -188,25 +188,38 @@ foreach vt {R L SL} {
   }
 }
 
+# A cell's master, place and the net on each of its pins. Setup repair swaps
+# the inputs of a gate in place, and the nets on swapped pins kept wires that
+# now end on another net's pin: in run P8 they left 57 shorts that no reroute
+# could clear.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] $nets]
+}
+
 proc open_round {} {
   remove_fillers
   global_route -start_incremental
   set placed [dict create]
   foreach inst [$::block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set placed [$inst getName] [cell_state $inst]
   }
   return $placed
 }
 
-# Only added, resized and moved cells may move: every other cell is locked
-# around detailed placement and released after it. Returns the nets of those
-# cells.
+# Only added, resized, moved and reconnected cells may move: every other cell
+# is locked around detailed placement and released after it. Returns the nets
+# of those cells.
 proc legalize_round {placed} {
   set changed {}
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [cell_state $inst]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -230,7 +243,7 @@ proc legalize_round {placed} {
       }
     }
   }
-  report_line "ECO [llength $changed] cells added, resized or moved, on [dict size $nets] nets"
+  report_line "ECO [llength $changed] cells added, resized, moved or reconnected, on [dict size $nets] nets"
   return $nets
 }
 
