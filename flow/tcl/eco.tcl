@@ -226,6 +226,14 @@ proc legalize_round {placed} {
       lappend locked $inst
     }
   }
+  # Each cell that may move keeps a free site on either side. Packed against
+  # their neighbours, new cells took a neighbour's pin access point, and the
+  # partition's reroutes left 57 and 191 markers (runs P8 and P9).
+  # The placer's own call takes the database instance, since names with
+  # escaped brackets are not found by the command's name lookup.
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
