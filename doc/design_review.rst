@@ -270,7 +270,10 @@ script that covers the row once it exists, and says "planned" before that.
        15,650 um^2 (partition) and 112,600 um^2 (die).
      - Trial synthesis record and sign-off counts; floorplan check of final
        utilization (47.5% to 48.5%), channel and lanes; the die-area goals.
-     - sizes recorded (runs S1, P7 and T5); outline open: run P8/T6 pending
+     - met: sizes recorded (runs S1, P7 and T5); run P8 routed at 47.71% of
+       its rows, goals pass at sign-off (15,490.6 um^2), T6's die 111,857
+       um^2 with a 12.000 um channel (the P8 figure is without the ECO
+       stage's repairs, which that run dropped)
    * - F-3
      - 3.5 mW per bump was held as a limit, though the requirements give
        none. With 380 mW over the tile no grid or bump plan that was tried
@@ -282,7 +285,9 @@ script that covers the row once it exists, and says "planned" before that.
        The pitch is chosen for IR: a 14.4 um checkerboard of 10 um pads,
        4.0 um M9 straps 7.2 um apart, and M8 as pairs of 2.0 um straps.
      - Tile sign-off ``ir``; ``make own-ir`` per rail, with power per bump.
-     - open: run P8/T6 pending
+     - done: the limit is gone from the specification, the IR script and
+       the pending list, and the script reports power per bump; the pitch
+       is built into T6
    * - F-4
      - With the best M8, M9 and bump plan, a study on the routed tile reads
        0.93% on VDD and 1.80% on VSS against 1.5%. About 9 of VSS's 12.6 mV
@@ -297,7 +302,11 @@ script that covers the row once it exists, and says "planned" before that.
        wide-metal spacing and its density are watched in DRC.
      - Tile sign-off ``ir`` at 1.5% per rail, VDDA included, and ``drc``;
        partition sign-off ``ir`` at 0.5%; ``make own-ir``.
-     - open: run P8/T6 pending
+     - open: the grid is built into T6 (M7 every 5.376 um over the
+       partitions) and reads 0.95% VDD, 0.95% VSS and 0.40% VDDA on T6's
+       routed layout by the project's own analysis; partition sign-off ir
+       passes at 0.487% in P8; tile sign-off ``ir`` and ``drc`` not yet run
+       on the new grid
    * - F-5
      - The north partitions' clock pins were reached about 55 ps after the
        south ones, and the tile's register tree spread 196 ps (Taylor group
@@ -316,7 +325,11 @@ script that covers the row once it exists, and says "planned" before that.
        tile.
      - ``make own-insertion`` (flat insertion and skew at SS); sign-off
        ``clocks`` (slew at TT, port skew); flat hold at FF.
-     - open: run P8/T6 pending
+     - open: T6 at the tree stage puts the four partition pins within 2.3 ps
+       (about 205 ps) and the tile's registers at 491 to 551 ps with port
+       registers within 18 ps of their mean; at global route the Taylor
+       stream subtree reaches 602.5 ps and the routed tree 182 ps of clock
+       slew at SS on 77 pins (runs/fourth_pass.rst)
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside
@@ -331,7 +344,10 @@ script that covers the row once it exists, and says "planned" before that.
        levels.
      - ``make own-flat-timing`` in both modes at SS and FF; partition
        sign-off of its port budgets.
-     - open: run P8/T6 pending
+     - open: budgets generated from T5 with P7 (``make partition-budgets``);
+       P8 misses setup by 21.5 ps on configuration inputs, where the new
+       hold budgets put a hold buffer on each and the ECO stage's repairs
+       were dropped; flat timing not run on P8 and T6
    * - R5-1
      - IR percentages were taken against 0.70 V while the targets are set at
        SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.

@@ -153,9 +153,43 @@ after it.
      - 0
      - 8,773
      - third_pass.rst
+   * - P8
+     - 02f97ff
+     - afft_coset
+     - GDS, sign-off (FAIL); ECO repairs dropped (57 markers)
+     - -21.5
+     - -172.8
+     - +2.1
+     - 0
+     - 0
+     - 5,760
+     - fourth_pass.rst
+   * - P9
+     - 08bf17f
+     - afft_coset
+     - ECO stage again, dropped (191 markers); P8's database stands
+     - as P8
+     - as P8
+     - as P8
+     - 0
+     - 0
+     - 5,760
+     - fourth_pass.rst
+   * - T6
+     - 08bf17f
+     - afft_tile
+     - detailed route (2 markers); ECO stage under way at the record
+     - +4.5 (global route)
+     - 0
+     - -46.4 (global route, before the ECO)
+     - 0
+     - 2
+     - 9,179
+     - fourth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7 and T5 are their sign-off runs'.
+figures of P4, P6, T4, P7, T5 and P8 are their sign-off runs'. T6's tree
+stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
 ran with scan_en and test_mode free, as the placement repair does; their

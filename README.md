@@ -9,130 +9,109 @@ hardened partitions, and each partition evaluates the row on its own coset of
 voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 1.0 GHz at the slow corner.
 
-![Tile after routing (run T5)](runs/afft_tile_final.png)
+![Tile after placement (run T6)](runs/afft_tile_place.png)
 
-The picture is the routed tile of run T5 (commit ef35660): the four
-partitions as abstracts, the sensor in its keep-out on the spine, and the
-strip along the south edge with the row-buffer halves facing each other
-across the row channel (west), the Taylor engine in the middle and the
-intermediate SRAMs (east). The routed partition of run P7 is in
-runs/afft_coset_final.png.
+The picture is the placed tile of run T6 (commit 79ba979): the four
+partitions of the resized outline as abstracts, the sensor in its keep-out
+on the spine, and the strip along the south edge with the row-buffer halves
+facing each other across the row channel (west), the Taylor engine in the
+middle and the intermediate SRAMs (east). The routed partition of run P8 is
+in runs/afft_coset_final.png.
 
-**Status: the partition is signed off, the tile is not.** Both levels were
-rebuilt from a fresh clone of the repository with make, through the ECO
-stage to GDS (runs P7 and T5, runs/third_pass.rst), and judged by a full
-`signoff run` in both modes at every corner. The partition's run says
-**SIGNOFF PASS** (27 checks). The tile's run is **SIGNOFF OPEN**: 26 checks
-pass, among them rtl, slack (setup +2.1 ps, hold +4.5 ps), levels, routing,
-drc, lvs, gatesim and equiv, and three are open: clocks (slew 290.2 ps at TT
-on 13 register clock pins, port skew 65.3 ps on one register), electrical
-(data slew up to 0.534 ns on 21 pins at SS) and ir (3.07% on VDD and 3.29%
-on VSS against 1.5%). Flat across both levels the tile misses setup and
-hold by 0.2 ps on one endpoint at SS and hold by 9.5 ps on 15 endpoints at
-FF, and the clock insertion spans 414.7 to 610.8 ps. Coverage is 100% of
-lines and branches at both levels.
+**Status: the design is not signed off.** This pass took the plan changes
+after the first full build into the flow (runs/fourth_pass.rst): the
+partition outline resized for 48% utilization, a matched clock trunk with
+the tile's register tree balanced to the partitions' latency, a new power
+grid and bump plan, partition port budgets from the routed tile, and 10 ps
+setup and hold margins. The revised specification was reviewed against the
+requirements before the build. The partition (run P8, commit 02f97ff) was
+built to GDS, but its ECO stage left router markers after its reroute
+and kept the routed database without its repairs, so its sign-off run says
+**SIGNOFF FAIL** (25 checks pass; slack -21.5 ps on configuration inputs,
+clock slew 78.1 ps at TT on 14 pins, data slew 0.43 ns on 128 pins). Run
+P7, the last signed-off partition (SIGNOFF PASS, commit ef35660), has the
+old outline. The tile (run T6) reached detailed routing with no overflow
+and 2 router markers, but its ECO stage left 2,179 markers after rerouting 6,644 nets and fell back to the routed database, so T6 has no final layout and no sign-off run. The last tile sign-off is T5 (SIGNOFF OPEN, commit 9d1d71a).
 
 ## Targets
 
-Figures from commit 9d1d71a: the full sign-off runs of P7 and T5 (runs
-P7 and T5 were built at ef35660; later commits change only documents and
-the pending list), the project's own checks on them, and the bench,
-coverage and mutants of those sign-off runs.
+Figures of runs P8 (sign-off at commit 02f97ff, recorded in
+runs/signoff.csv) and T6 (stage reports; no sign-off run yet), and of the
+trials in runs/fourth_pass.rst where marked. The last full sign-off of the
+tile is T5 (commit 9d1d71a), with the old outline, trunk and grid.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 | met |
-| core clock at SS, setup | 1.0 GHz | partition +1.6 ps, tile +2.1 ps (each level alone); flat -0.2 ps on 1 endpoint | open: flat |
-| hold | 0 ps at every corner | partition +6.0 ps, tile +4.5 ps (each level alone); flat -0.2 ps at SS on 1 endpoint, -9.5 ps at FF on 15 | open: flat |
-| shift mode at SS | 100 MHz | setup met at both levels and flat; hold as above | open: flat |
-| clock insertion, port to any sink | at most 595 ps | flat 414.7 to 610.8 ps at SS | open |
-| clock skew | at most 100 ps | flat 196.1 ps at SS; tile registers alone 182.7 ps; partition 72.2 ps | open |
-| clock slew at TT | at most 60 ps | partition 55.5 ps; tile 290.2 ps on 13 pins | open at the tile |
-| port skew | at most 50 ps | partition 47.2 ps; tile 65.3 ps on 1 of 808 port registers | open at the tile |
-| data slew and port buffers | 0.32 ns, a buffer at every port | partition met, every port buffered; tile 0.534 ns on 21 pins at SS, every port buffered | open at the tile |
-| router markers, DRC, LVS | none | 0 at both levels | met |
-| SLVT share | at most 35% | 16 of 206,291 cells flat | met |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (VDD); tile 3.07% (VDD), 3.29% (VSS), 0.78% (VDDA) | open at the tile |
-| power per same-rail bump | at most 3.5 mW | up to 10.5 mW (VDD) and 11.7 mW (VSS) | open |
+| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P8 sign-off bench) | met |
+| core clock at SS, setup | 1.0 GHz | partition -21.5 ps on 17 configuration-input endpoints (P8, ECO repairs not applied); tile +4.5 ps at global route (T6) | open |
+| hold | 0 ps at every corner | partition +2.1 ps at FF (P8); tile -50.9 ps at FF once routed (T6, hold is repaired in the ECO stage, which was dropped) | open at the tile |
+| shift mode at SS | 100 MHz | partition setup +3.37 ns, hold as in func (P8) | met at the partition |
+| clock insertion, port to any sink | at most 595 ps | T6 at the tree stage: partition pins 203.7 to 206.0 ps, tile registers 491.1 to 551.4 ps; P8 tree 272.5 to 341.6 ps pin to sink, so about 476 to 548 ps flat; at global route the tile's registers reach 602.5 ps | open |
+| clock skew | at most 100 ps | T6 tile registers 60.3 ps at the tree stage, 100.1 ps at global route; partition 69.2 ps (P8) | open |
+| clock slew at TT | at most 60 ps | partition 78.1 ps on 14 pins (P8); 182.0 ps at SS on 77 register clock pins once routed (T6, ECO stage report) | open |
+| port skew | at most 50 ps | partition 36.9 ps (P8); tile port registers within 18 ps of their mean at the tree stage (T6) | open at the tile |
+| data slew and port buffers | 0.32 ns, a buffer at every port | partition 0.43 ns on 128 pins (P8, ECO repairs not applied) | open |
+| router markers, DRC, LVS | none | P8: 0 markers, DRC and LVS pass; T6 2 markers after detailed routing, 2,179 after its ECO reroute (dropped) | open at the tile |
+| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); the T6 trunk adds 10 SLVT buffers | met (T5) |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P8 sign-off, 3.41 mV at the twiddle table register file); tile 0.95% VDD, 0.95% VSS, 0.40% VDDA on T6's routed layout with the new grid (own analysis, not sign-off; runs/fourth_pass.rst) | open at the tile |
+| partition utilization | 48% final (47.5% to 48.5%) | 47.71% of the rows (P8, own check on the routed layout, without the ECO's repairs) | met |
+| outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P8 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 (T6) | met |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| partition utilization | 48% final | 46.44% | open |
-| plain channels | at most 12 um | 11.952 um | met |
-| sensor keep-out | no cells, no signal shapes | 0 cells, 0 signal shapes on M1 to M7 but the corridor | met |
-| scan shift, 21 chains | every chain flushes | all 21 tile chains and the partition's 4 flush on the final netlists | met |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | met |
-| partition size | about 26,000 cells | 35,850 synthesized, 38,550 placed | recorded in runs/trial_synthesis.rst |
-| tile's own size | about 16,000 plus FIFO | 38,836 synthesized, 52,091 placed | recorded |
-| all levels | about 120,000 cells, 40 SRAMs | 206,291 placed standard cells, 40 SRAMs | recorded |
+| plain channels | at most 12 um | 12.000 um (T6 floorplan) | met |
+| sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T5) | met (T5) |
+| scan shift, 21 chains | every chain flushes | all flush on the T5 and P7 netlists | met (T5, P7) |
+| line and branch coverage | at least 90% | 100% and 100% (P8 sign-off) | met |
+| partition size | about 26,000 cells | 35,850 synthesized, 38,399 placed (P8) | recorded |
+| tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
+| all levels | about 120,000 cells, 40 SRAMs | 206,291 placed standard cells in T5, 40 SRAMs | recorded |
+
+Power per bump is not a limit (design review F-3); the IR script reports it
+beside the drop.
 
 ## What is open
 
-- Tile clock and data slew. The ECO stage mended 406 of the tile's 420
-  slow register clock pins and 81 of its 102 slow data pins, but its split
-  of the Taylor engine's 30-sink leaves hangs copies of each leaf buffer on
-  the leaf's parent, and one parent (``clknet_1_0_0_clk_regs``) then gives
-  its register clock pins up to 290 ps at TT (13 pins over 60 ps in all).
-  The ECO repeater on the scan output net ``scan_chain_3_out`` still sees
-  0.534 ns at its input at SS: the stage gives a slow net one repeater. A
-  second slew pass after round 1 (a parent's driver upsized, far groups of
-  sinks given a buffer of their own, repeaters for the data pins left) was
-  tried on a copy of T5 outside make: it left no register clock pin over
-  60 ps at the slow corner and four data pins over the limit, but hold
-  fell to -21.8 ps and needed another round, which stopped before it
-  finished, and nothing of it went through sign-off. It would also act on the partition,
-  whose round 1 leaves two pins at 61 ps at the slow corner.
-- The tile's port skew: one Taylor group register on a port path is
-  clocked 65.3 ps before the port registers' mean, against 50 ps.
-- Flat timing across the levels misses by 0.2 ps (setup inside u_coset3
-  and hold from u_coset1 to the tile, at SS) and by 9.5 ps (hold from the
-  tile's configuration registers into u_coset2, at FF). The tile, which
-  times the partitions by their views, reads hold at +4.5 ps; flat timing
-  finds the paths into u_coset2 short. The partition keeps only 1.6 ps of
-  setup, since the ECO stage stops its setup repair at zero.
-- Clock insertion and skew across the levels. The north partitions' clock
-  pins are reached about 55 ps after the south ones, each partition's tree
-  spreads 82 ps, and the tile's own register tree spreads 196 ps (Taylor
-  group registers earliest, Taylor stream registers latest), so flat
-  insertion spans 414.7 to 610.8 ps.
-- IR drop and the bump plan (design review DR-2). With each partition's
-  83.7 mW the tile draws 380 mW, and its static drop is 3.07% on VDD and
-  3.29% on VSS against its 1.5% share, with up to 11.7 mW through one bump
-  against 3.5 mW. A study with an OpenROAD analyze_power_grid script of our
-  own on the routed tile (runs/third_pass.rst) found that M8, M9 and the
-  bump plan alone reach 0.93% (VDD) and 1.80% (VSS) at best, with a 14.4 um
-  pad checkerboard, and that most of the VSS drop then lies along the
-  partitions' M6 pins between the tile's M7 straps. The M7 straps over the
-  partitions must be denser, which takes tile routing tracks and needs a
-  new detailed route. 3.5 mW per bump was out of reach in every variant.
-- Partition utilization is 46.44%: with the kit's hold buffers the tree stage
-  adds less area than the plain buffers that sized the outline, so the
-  outline needs resizing (which moves every tile stage).
+- The partition's ECO stage. In P8 its reroute stopped on a pin without
+  access point (DRT-1231), routed that cell's nets again and left 57
+  markers that the router held to its 40th iteration, so the stage kept the
+  routed database without its repairs. The stage now also reroutes cells
+  whose pins changed nets (setup repair swaps gate inputs in place); run
+  again with that (P9), it rerouted 1,867 nets and left 191 markers, so the
+  routed database stood again. The cause is not found: 19 of P8's 57
+  markers lie between two nets that the ECO created. Until it is, the
+  partition misses setup (-21.5 ps on configuration inputs, where the new
+  hold budgets put a hold buffer on each input), clock slew (78.1 ps) and
+  data slew (128 pins).
+- The tile's clock after routing. At the tree stage T6 meets the plan:
+  the four partition pins within 2.3 ps of each other at about 205 ps, the
+  tile's registers at 491 to 551 ps, port registers within 18 ps of their
+  mean. At global route the Taylor stream registers stretch to 602.5 ps,
+  because the upper levels of their subtree are long wires that global
+  routing makes slower than the placement estimate (one such net adds
+  about 70 ps), and the routed tree reads clock slew up to 182 ps at SS on
+  77 register clock pins. The ECO stage no longer splits the tile's leaves.
+- The ECO stage's reroutes. Every ECO reroute of this pass ended with
+  markers after a pin without access point: P8 57, P9 191, T6 2,179. The
+  stage now keeps a free site on either side of each cell that it moves,
+  which P10 tries.
+- Flat timing, flat insertion and skew, and the tile's IR drop on the new
+  grid have not been measured by their checks on this build.
+- The partition's ``-max`` budgets stay at 550 ps, above the 247 to 437 ps
+  that the routed tile leaves, because the partition's sign-off port
+  entries hold every functional port to at least 550 ps.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
   which the partition's contract allows).
-- Partition port budgets are still the flat 550 ps, not refined from the
-  placed tile.
-- The die is 372.288 x 305.04 um instead of the plan's 360 x 298 um, because
-  the partition needs more room for 48% final utilization (design review
-  R3-1).
-- How the build ran. P7 and T5 were built with make from a fresh clone in a
-  build folder of their own. The ECO stage changed twice while the tile was
-  on its way, so the partition's ECO, finish and GDS stages ran again with
-  the committed stage and came out byte for byte the same, and the tile's
-  ECO stage ran beside them with the partition's LEF held back (make -o).
-  The sign-off and own-check targets then ran in this checkout on that
-  build folder, make finding every stage up to date by content:
-  `make signoff-afft_coset` and `make signoff-afft_tile` (both with
-  `SIGNOFF_FLAGS=--record`), then `make -k own-checks handoff`. After that,
-  `make signoff` ran as one command on the same build (commit 91d06c6):
-  no stage was rebuilt, the partition said SIGNOFF PASS (28 checks, the
-  record check among them), the tile SIGNOFF OPEN (27 pass; open ir,
-  clocks, electrical), flat timing failed with the same figures, and
-  handoff ran. Its own-checks part stopped at the failing flat timing, so
-  insertion and the layout checks ran only in the earlier `make -k`; the
-  target now runs each part with `-k`. The DRC deck ran on 236 of the
-  tile's 1,178 windows, as sign-off samples at this size.
+- How the build ran. P8 and T6 were built with make in a build folder of
+  their own, the synthesis of both levels taken over by content from the
+  P7 and T5 build. The tile's stages were started from the partition's
+  views of its routed database (P8), with the partition's LEF held back
+  (make -o) while the partition's ECO stage ran again; the views came out
+  the same by content, since that ECO was dropped. The ECO script changed
+  between the partition's runs and during the tile's, so each ECO stage ran
+  the commit named in runs/fourth_pass.rst. `make signoff` from a clean
+  checkout has not been run on this pass.
 
 ## Tools
 
