@@ -192,6 +192,25 @@ final layout, views and sign-off figures are P8's. The cause is open: the
 stale wires, and the pin ``u_twiddle.g_entry[1].value[3]/SI`` loses its
 access point in every ECO reroute of this outline.
 
+P10 is the partition's ECO stage run again with a free site kept on either
+side of every cell that a round moves (commit bdcf87f). Round 1 then routed
+its 1,864 nets with no pin left without access point and no marker left:
+
+::
+
+    ECO 1013 cells added, resized, moved or reconnected, on 1864 nets
+    ECO 1864 nets rerouted, 0 router markers left
+    ECO round 1, both corners, free test inputs: setup WNS -30.3 ps TNS -96.5 ps (slow), hold WNS -62.2 ps TNS -828.5 ps (fast)
+    ECO round 1 clock pin slew worst 158.8 ps (slow), 14 pins over 60 ps
+    ECO round 1 data slew 4 pins over the Liberty limit
+
+The padding cost timing: the round's cells, the moved leaf clock buffers
+among them, were legalized further from where the repairs put them, and
+setup, hold and clock slew came out worse than on the routed database
+(+6.9, +0.9 and 85.0 ps). Round 2 added 219 cells for hold and met the
+pin without access point again; its reroute was still running when this
+record was written.
+
 T6
 --
 

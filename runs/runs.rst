@@ -175,6 +175,17 @@ after it.
      - 0
      - 5,760
      - fourth_pass.rst
+   * - P10
+     - bdcf87f
+     - afft_coset
+     - ECO round 1 routed clean with padding; round 2 under way at the record
+     - -30.3 (ECO round 1, test inputs free)
+     - -96.5
+     - -62.2
+     - 0
+     - 0
+     - not read
+     - fourth_pass.rst
    * - T6
      - 08bf17f
      - afft_tile

@@ -31,7 +31,11 @@ and kept the routed database without its repairs, so its sign-off run says
 clock slew 78.1 ps at TT on 14 pins, data slew 0.43 ns on 128 pins). Run
 P7, the last signed-off partition (SIGNOFF PASS, commit ef35660), has the
 old outline. The tile (run T6) reached detailed routing with no overflow
-and 2 router markers, but its ECO stage left 2,179 markers after rerouting 6,644 nets and fell back to the routed database, so T6 has no final layout and no sign-off run. The last tile sign-off is T5 (SIGNOFF OPEN, commit 9d1d71a).
+and 2 router markers, but its ECO stage left 2,179 markers after
+rerouting 6,644 nets and fell back to the routed database, so T6 has no
+final layout and no sign-off run. The last tile sign-off is T5 (SIGNOFF
+OPEN, commit 9d1d71a). CI (`make test` on a fresh clone with an empty
+HOME) passed at commit 4baf371.
 
 ## Targets
 
@@ -90,10 +94,16 @@ beside the drop.
   routing makes slower than the placement estimate (one such net adds
   about 70 ps), and the routed tree reads clock slew up to 182 ps at SS on
   77 register clock pins. The ECO stage no longer splits the tile's leaves.
-- The ECO stage's reroutes. Every ECO reroute of this pass ended with
-  markers after a pin without access point: P8 57, P9 191, T6 2,179. The
-  stage now keeps a free site on either side of each cell that it moves,
-  which P10 tries.
+- The ECO stage's reroutes. Every ECO reroute of this pass stopped on a
+  pin without access point and then left markers: P8 57, P9 191, T6 2,179,
+  and the stage fell back to the routed database each time. With a free
+  site kept on either side of each cell that a round moves (P10), the
+  partition's first round routed clean, but the cells landed further from
+  where the repairs put them, and setup (-30.3 ps), hold (-62.2 ps at FF)
+  and clock slew (158.8 ps) came out worse than before the ECO. The stage
+  needs the padding on new cells without displacing the moved clock
+  buffers, or a placement that leaves room around the flops whose scan
+  pins lose their access point; that is the next step.
 - Flat timing, flat insertion and skew, and the tile's IR drop on the new
   grid have not been measured by their checks on this build.
 - The partition's ``-max`` budgets stay at 550 ps, above the 247 to 437 ps
