@@ -208,8 +208,17 @@ The padding cost timing: the round's cells, the moved leaf clock buffers
 among them, were legalized further from where the repairs put them, and
 setup, hold and clock slew came out worse than on the routed database
 (+6.9, +0.9 and 85.0 ps). Round 2 added 219 cells for hold and met the
-pin without access point again; its reroute was still running when this
-record was written.
+pin without access point again; its reroute left 84 markers, so round 1
+stood. The finished layout reads:
+
+::
+
+    FINAL insertion at the slow corner over 4721 sinks: min 272.9 ps, max 435.2 ps, mean 307.4 ps, spread 162.4 ps
+    FINAL func: setup WNS -60.0 ps TNS -515.7 ps (slow), hold WNS -62.2 ps TNS -770.6 ps (fast)
+
+so P10 is worse than the routed P8 in timing and insertion, and was not
+taken to sign-off. The padding must spare the moved leaf clock buffers, or
+be kept to new cells, before the stage can stand.
 
 T6
 --

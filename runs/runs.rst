@@ -178,9 +178,9 @@ after it.
    * - P10
      - bdcf87f
      - afft_coset
-     - ECO round 1 routed clean with padding; round 2 under way at the record
-     - -30.3 (ECO round 1, test inputs free)
-     - -96.5
+     - ECO round 1 routed clean with padding (round 2 dropped, 84 markers); GDS, no sign-off
+     - -60.0
+     - -515.7
      - -62.2
      - 0
      - 0

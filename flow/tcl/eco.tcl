@@ -189,9 +189,8 @@ foreach vt {R L SL} {
 }
 
 # A cell's master, place and the net on each of its pins. Setup repair swaps
-# the inputs of a gate in place, and the nets on swapped pins kept wires that
-# now end on another net's pin: in run P8 they left 57 shorts that no reroute
-# could clear.
+# the inputs of a gate in place, and a swapped pin's old wire would end on
+# another net's pin unless its nets are routed again.
 proc cell_state {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -226,11 +225,12 @@ proc legalize_round {placed} {
       lappend locked $inst
     }
   }
-  # Each cell that may move keeps a free site on either side. Packed against
-  # their neighbours, new cells took a neighbour's pin access point, and the
-  # partition's reroutes left 57 and 191 markers (runs P8 and P9).
-  # The placer's own call takes the database instance, since names with
-  # escaped brackets are not found by the command's name lookup.
+  # Each cell that may move keeps a free site on either side. Without it the
+  # partition's reroutes left 57 and 191 markers (runs P8 and P9); with it the
+  # first round routed clean, but the moved cells, leaf clock buffers among
+  # them, landed further from where the repairs put them (run P10). The
+  # placer's own call takes the database instance, since names with escaped
+  # brackets are not found by the command's name lookup.
   foreach inst $changed {
     dpl::set_padding_inst $inst 1 1
   }

@@ -99,8 +99,9 @@ beside the drop.
   and the stage fell back to the routed database each time. With a free
   site kept on either side of each cell that a round moves (P10), the
   partition's first round routed clean, but the cells landed further from
-  where the repairs put them, and setup (-30.3 ps), hold (-62.2 ps at FF)
-  and clock slew (158.8 ps) came out worse than before the ECO. The stage
+  where the repairs put them, and the finished layout reads setup
+  -60.0 ps, hold -62.2 ps at FF and insertion up to 435.2 ps pin to sink,
+  worse than before the ECO; P10 was not taken to sign-off. The stage
   needs the padding on new cells without displacing the moved clock
   buffers, or a placement that leaves room around the flops whose scan
   pins lose their access point; that is the next step.
