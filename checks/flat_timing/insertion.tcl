@@ -151,6 +151,7 @@ foreach group {"tile SRAMs" "u_coset0 registers" "u_coset0 register files" "u_co
 set entries {}
 foreach copy {u_coset0 u_coset1 u_coset2 u_coset3} {
   set loads [get_pins -quiet -of_objects [get_nets -quiet $copy/clk] -filter {direction == input}]
+  set timed 0
   set latest {}
   foreach pin $loads {
     if {[get_property $pin is_hierarchical]} {
@@ -158,16 +159,18 @@ foreach copy {u_coset0 u_coset1 u_coset2 u_coset3} {
     }
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend latest $arrival
-      set load [get_full_name $pin]
+      incr timed
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+        set load [get_full_name $pin]
+      }
     }
   }
-  if {![llength $latest]} {
+  if {!$timed} {
     lappend broken "no clock arrival inside $copy/clk"
     continue
   }
-  lappend entries [format "%-8s %3d loads of clk, latest %6.1f ps at %s" $copy [llength $latest] \
-    [tcl::mathfunc::max {*}$latest] $load]
+  lappend entries [format "%-8s %3d loads of clk, latest %6.1f ps at %s" $copy $timed $latest $load]
 }
 
 set report [open $::env(FLAT_HANDOFF)/afft_tile_flat_insertion_$corner.rpt w]
