@@ -41,25 +41,37 @@ proc register_tree_sinks {port_net} {
   return $sinks
 }
 
-# One delay buffer ahead of an input pin of the tree, beside its cell.
-proc delay_ahead {iterm name} {
-  global block
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+# CLOCK BUFFERS
+# A buffer at a point in um, fed from input_net, driving a clock net of its
+# own, which is returned. The trunk and the balance both place them.
+proc add_clock_buffer {name master_name x y input_net} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Where a cell stands, in um
+proc cell_point {inst} {
+  global dbu
+  return [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+}
+
+# One delay buffer ahead of an input pin of the tree, beside its cell.
+proc delay_ahead {iterm name} {
+  set net [add_clock_buffer $name BUFx4f_ASAP7_75t_L {*}[cell_point [$iterm getInst]] [$iterm getNet]]
   $iterm disconnect
   $iterm connect $net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[[$iterm getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  return $buffer
 }
 
 # A pure leaf is delayed ahead of its buffer. Flops that share a net with
 # other branches first get a buffer of their own.
 proc leaf_input {sink_iterms driver name} {
-  global block
   set net [[lindex $sink_iterms 0] getNet]
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -70,18 +82,12 @@ proc leaf_input {sink_iterms driver name} {
   if {$leaf && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
     return [list [$driver findITerm A] 0]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
-  set leaf_net [odb::dbNet_create $block ${name}_out]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $leaf_net
+  set leaf_net [add_clock_buffer $name BUFx4f_ASAP7_75t_L {*}[cell_point [[lindex $sink_iterms 0] getInst]] $net]
   foreach iterm $sink_iterms {
     $iterm disconnect
     $iterm connect $leaf_net
   }
-  $buffer setLocation {*}[[[lindex $sink_iterms 0] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  return [list [$buffer findITerm A] 1]
+  return [list [[[$leaf_net getFirstOutput] getInst] findITerm A] 1]
 }
 
 # GATE OUTPUT BUFFERS
@@ -90,7 +96,6 @@ proc leaf_input {sink_iterms driver name} {
 # (u_taylor.u_stream.u_read_gate, trial at global route). Every gate therefore
 # drives only a BUFx12f beside it, which drives the subtree.
 proc buffer_gate_outputs {port_net} {
-  global block
   set gates [dict create]
   foreach sink [register_tree_sinks $port_net] {
     set gate [lindex $sink 1]
@@ -98,23 +103,18 @@ proc buffer_gate_outputs {port_net} {
       dict set gates $gate 1
     }
   }
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set index 0
   foreach gate [dict keys $gates] {
     set gated_net [[$gate findITerm GCLK] getNet]
-    set buffer [odb::dbInst_create $block $master clkgate_buffer_$index]
-    set net [odb::dbNet_create $block clkgate_buffer_${index}_out]
-    $net setSigType CLOCK
-    foreach iterm [$gated_net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    set loads [lmap iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    set net [add_clock_buffer clkgate_buffer_$index BUFx12f_ASAP7_75t_L {*}[cell_point $gate] $gated_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
     }
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
     incr index
   }
   puts "CTS $index clock gates buffered at their outputs"

@@ -11,17 +11,6 @@
 # their clock pins, the sensor keep-out (the placement blockage over the
 # sensor) and the lanes between them.
 set dbu [$block getDbUnitsPerMicron]
-proc add_clock_buffer {name master_name x y input_net} {
-  global block dbu
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
 
 proc box_centre {box} {
   global dbu
