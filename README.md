@@ -9,14 +9,17 @@ hardened partitions, and each partition evaluates the row on its own coset of
 voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 1.0 GHz at the slow corner.
 
-![Tile after placement (run T6)](runs/afft_tile_place.png)
+![Tile after detailed routing (run T6)](runs/afft_tile_route.png)
 
-The picture is the placed tile of run T6 (commit 79ba979): the four
+The picture is the routed tile of run T6 (commit 79ba979, before its ECO
+stage, which was dropped): the four
 partitions of the resized outline as abstracts, the sensor in its keep-out
 on the spine, and the strip along the south edge with the row-buffer halves
 facing each other across the row channel (west), the Taylor engine in the
 middle and the intermediate SRAMs (east). The routed partition of run P8 is
-in runs/afft_coset_final.png.
+in runs/afft_coset_final.png, that of P10 (after its ECO stage) in
+runs/afft_coset_p10_final.png, and T5's routed tile in
+runs/afft_tile_final.png.
 
 **Status: the design is not signed off.** This pass took the plan changes
 after the first full build into the flow (runs/fourth_pass.rst): the
@@ -56,7 +59,7 @@ tile is T5 (commit 9d1d71a), with the old outline, trunk and grid.
 | port skew | at most 50 ps | partition 36.9 ps (P8); tile port registers within 18 ps of their mean at the tree stage (T6) | open at the tile |
 | data slew and port buffers | 0.32 ns, a buffer at every port | partition 0.43 ns on 128 pins (P8, ECO repairs not applied) | open |
 | router markers, DRC, LVS | none | P8: 0 markers, DRC and LVS pass; T6 2 markers after detailed routing, 2,179 after its ECO reroute (dropped) | open at the tile |
-| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); the T6 trunk adds 10 SLVT buffers | met (T5) |
+| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); T6's routed tile holds 84 SLVT cells (the trunk's 10 and the tree's wire buffers among them) of 169,405 placed instances, fillers included; the flat check was not run on T6 | met (T5) |
 | static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P8 sign-off, 3.41 mV at the twiddle table register file); tile 0.95% VDD, 0.95% VSS, 0.40% VDDA on T6's routed layout with the new grid (own analysis, not sign-off; runs/fourth_pass.rst) | open at the tile |
 | partition utilization | 48% final (47.5% to 48.5%) | 47.71% of the rows (P8, own check on the routed layout, without the ECO's repairs) | met |
 | outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P8 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 (T6) | met |
