@@ -263,7 +263,7 @@ set_input_delay {*}$core -min 0 [get_ports {bc_first}]
 set_input_delay {*}$core -min 0 [get_ports {bc_valid}]
 
 # Configuration
-set_input_delay {*}$core -max 550 [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
+set_input_delay {*}$core -max 300 [get_ports {cfg_valid cfg_addr[*] cfg_data[*]}]
 set_input_delay {*}$core -min -38 [get_ports {cfg_addr[0]}]
 set_input_delay {*}$core -min -37 [get_ports {cfg_addr[1]}]
 set_input_delay {*}$core -min -36 [get_ports {cfg_addr[2]}]

@@ -27,9 +27,17 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Configuration ports: the routed tile drives them at most 247 ps after the partition's mean register arrival
+# (tile run T5 with partition run P7, worst of the four copies), so their outside delay is 300 ps, with 53 ps for
+# the tile's tree and placement to move. The 550 ps of the entry below left no room in the partition for the hold
+# delay that the tile's early launch asks for (-43 ps at the fast corner), and setup missed by 21.5 ps (run P8).
+[[timing.port]]
+name = ["cfg_*"]
+input_ns = [0.0, 0.30]
+
 # Partition budgets: every functional port is registered on both sides, so each side gets part of the period
 [[timing.port]]
-name = ["bc_*", "cfg_*", "res_*", "coset_*", "rst_n"]
+name = ["bc_*", "res_*", "coset_*", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]

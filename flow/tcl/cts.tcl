@@ -60,9 +60,12 @@ puts "CTS [llength $regfile_clock_pins] memory and [llength $partition_clock_pin
 # (CTS-0118). Leaf clusters are held to 30 flops within 50 um. Clusters of 40
 # within 80 um left leaf wires that global routing stretched to 88 ps of clock
 # slew at the fast corner, and the default clusters missed setup there by 38 ps.
+# Leaves of 30 within 50 um read up to 50 ps of clock slew at the slow
+# corner once routed (clknet_leaf_29_clk_regs, run P8), against 60 ps at the
+# typical corner, so the partition's leaves are held to 20 flops within 40 um.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set cluster_size 30
-set cluster_diameter 50
+set cluster_size 20
+set cluster_diameter 40
 
 # A level may set its own clusters and buffers, and add a step after the
 # register files are clocked (level_tree_after), in flow/tcl/LEVEL_tree.tcl.
@@ -74,6 +77,76 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# LEAF BUFFERS AT THEIR FLOPS
+# The builder leaves some leaf buffers far from the flops that they drive. In
+# run T6 clkbuf_4_8__f_u_stream_out.g_coset[1].g_entry[9].entry_clk stood
+# 40 um from its five flops, the router took that wire round a 177 um detour,
+# and its flops read 182 ps of clock slew at the slow corner; the partition's
+# clknet_leaf_30_clk_regs spanned 104 um and read 83 ps (run P8). So a buffer
+# that drives only flops, and stands more than 10 um from their centre, moves
+# there. The long wire then lies ahead of it, on its parent net, where it
+# loads one buffer input, and parent nets over 60 um get repeaters.
+proc centre_leaf_buffers {limit_um} {
+  global block dbu
+  set leaf_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set leaf_nets [$net getName] $net
+    }
+  }
+  set moved 0
+  dict for {name net} $leaf_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set flops_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![$iterm isClocked] || [string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        set flops_only 0
+        break
+      }
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    if {!$flops_only || ![llength $xs]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$buffer getBBox]
+    set buffer_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set buffer_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $limit_um * $dbu} {
+      continue
+    }
+    $buffer setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "CTS $moved of [dict size $leaf_nets] leaf buffers moved to the centre of their flops"
+}
+centre_leaf_buffers 10.0
+detailed_placement
+repair_clock_nets -max_wire_length 60
+detailed_placement
 
 # Clock pins of the flops and clock gates on clk, macros left out
 set flop_pins {}
@@ -259,7 +332,12 @@ repair_timing -setup -setup_margin 10
 # resistance, so one driver over a few hundred um missed the slew limit once
 # routed (scan_chain_3_out, 0.534 ns at SS in run T5). Long wires get
 # repeaters here, ahead of hold repair and routing.
-repair_design -max_wire_length 100
+# Extraction also reads high-fanout nets slower than the estimate: two
+# repair buffers with 80 and 116 loads reached 0.43 ns at the slow corner
+# against 0.32 (net1888 and net1782, run P8), as did scan flops driving
+# 40 to 90 um (run T6). Repair aims 30% under the slew limit and 20% under
+# the capacitance limit.
+repair_design -max_wire_length 100 -slew_margin 30 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

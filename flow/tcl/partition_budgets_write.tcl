@@ -4,9 +4,11 @@ set target [lindex $argv 2]
 set origin [lindex $argv 3]
 
 # The partition's sign-off port entries ask for at least 550 ps of outside
-# delay and at most 0 ps of hold delay on every port, so a tile figure is
-# never allowed below the first or above the second.
-set max_floor 550
+# delay (300 ps on the configuration ports) and at most 0 ps of hold delay on
+# every port, so a tile figure is never allowed below the first or above the
+# second.
+set max_floors {configuration 300}
+set default_max_floor 550
 set min_ceiling 0
 
 proc require {file} {
@@ -130,6 +132,7 @@ foreach {group direction patterns} $groups {
     error "group $group matches no port"
   }
   lappend body "" "# [dict get $titles $group]"
+  set max_floor [expr {[dict exists $max_floors $group] ? [dict get $max_floors $group] : $default_max_floor}]
   foreach bound {max min} {
     set worst ""
     set low ""
