@@ -225,15 +225,10 @@ proc legalize_round {placed} {
       lappend locked $inst
     }
   }
-  # Each cell that may move keeps a free site on either side. Without it the
-  # partition's reroutes left 57 and 191 markers (runs P8 and P9); with it the
-  # first round routed clean, but the moved cells, leaf clock buffers among
-  # them, landed further from where the repairs put them (run P10). The
-  # placer's own call takes the database instance, since names with escaped
-  # brackets are not found by the command's name lookup.
-  foreach inst $changed {
-    dpl::set_padding_inst $inst 1 1
-  }
+  # No padding: a free site on either side of each moved cell let the first
+  # round route clean, but the moved cells, leaf clock buffers among them,
+  # landed further from where the repairs put them (run P10). A reroute that
+  # leaves markers is routed again whole instead (route_round).
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -257,14 +252,69 @@ proc legalize_round {placed} {
 
 # Returns the markers left. A pin that an untouched net's wires have left
 # without an access point stops the router (DRT-1231). The nets on that pin's
-# cell then lose their wires too, and the route starts again.
-proc route_round {nets} {
+# cell then lose their wires too, and the route starts again. At this density
+# such retries left 57, 191 and 2,179 markers (runs P8, P9 and T6), so a
+# round that stops again, or leaves more markers than the routed database
+# had, routes every signal and clock net again from its global route
+# (full_route).
+proc route_round {nets before} {
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -allow_congestion
+  if {[catch {incremental_route $nets} left]} {
+    report_line "ECO the incremental reroute stopped: $left"
+    set left [full_route]
+  } elseif {$left > $before} {
+    report_line "ECO the incremental reroute left $left markers against $before"
+    set left [full_route]
+  }
+  # Markers that the whole route leaves get one more pass with the nets
+  # around them.
+  if {$left > $before && $left <= $::marker_limit} {
+    global_route -start_incremental
+    set nets [nets_near_markers [read_markers $::build_dir/eco_drc.rpt] [dict create]]
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    report_line "ECO $left markers left, [dict size $nets] nets around them routed again"
+    if {[catch {incremental_route $nets} left]} {
+      report_line "ECO the reroute around the markers stopped: $left"
+      set left [expr {$::marker_limit + 1}]
+    }
+  }
+  return $left
+}
+
+# Every signal and clock net loses its wires and is routed again from its
+# global route, as a first detailed route is; supply nets keep theirs.
+proc full_route {} {
+  global_route -start_incremental
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  file delete $::build_dir/eco_drc.rpt
+  tee -file $::build_dir/eco_full_route.log detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 -or_k 1 \
+    -droute_end_iter $::iterations -verbose 1
+  set left 0
+  if {[file exists $::build_dir/eco_drc.rpt]} {
+    set left [llength [read_markers $::build_dir/eco_drc.rpt]]
+  }
+  report_line "ECO $count nets routed again whole, $left router markers left"
+  return $left
+}
+
+proc incremental_route {nets} {
   set route_log $::build_dir/eco_route.log
   for {set attempt 0} {1} {incr attempt} {
     file delete $::build_dir/eco_drc.rpt
@@ -276,7 +326,7 @@ proc route_round {nets} {
     set stream [open $route_log]
     set text [read $stream]
     close $stream
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    if {$attempt >= 2 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
       error "detailed route stopped: $message"
     }
     regsub {/[^/]+$} $pin_name {} inst_name
@@ -587,17 +637,7 @@ if {$before > $marker_limit} {
   set nets [nets_near_markers $markers $nets]
   report_line "ECO $before router markers left, [dict size $nets] nets to reroute with those around them"
 }
-set after [route_round $nets]
-
-# Markers that the round leaves get one more pass with the nets around them.
-# In run P8 a round that had to retry for a pin without access point left
-# 57 markers that the router held from its 24th to its 40th iteration.
-if {$after > $before && $after <= $marker_limit} {
-  global_route -start_incremental
-  set nets [nets_near_markers [read_markers $build_dir/eco_drc.rpt] [dict create]]
-  report_line "ECO $after markers left by the round, [dict size $nets] nets around them routed again"
-  set after [route_round $nets]
-}
+set after [route_round $nets $before]
 
 # An ECO that leaves more markers than it found is dropped, and the routed
 # database stands.
@@ -641,7 +681,7 @@ if {$after > $before} {
       report_line "ECO $buffers hold buffers at $name, which had $slack ps"
     }
     set nets [legalize_round $placed]
-    set left [route_round $nets]
+    set left [route_round $nets $after]
     if {$left > $after} {
       report_line "ECO round 2 leaves $left markers against $after, so round 1 stands"
     } else {
