@@ -197,9 +197,20 @@ after it.
      - 2
      - 9,179
      - fourth_pass.rst
+   * - P11
+     - 7a827e5, ECO at 265b4b2
+     - afft_coset
+     - sign-off: SIGNOFF PASS (second run; the first failed only on stale pending rows)
+     - +51.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,718
+     - fifth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5 and P8 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8 and P11 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1

@@ -110,4 +110,4 @@ reason = "access result held by the core with its acknowledge, used by the APB s
 # workload power. Sign-off takes a hardened block's power from its own run
 # only once that run passes.
 [power]
-macro_mw.afft_coset = 83.8
+macro_mw.afft_coset = 84.2

@@ -1,0 +1,141 @@
+P11 and T7: budget floor, leaf buffers at their flops, ECO that reroutes whole
+===============================================================================
+
+This pass takes the causes found in P8, P10 and T6 (runs/fourth_pass.rst)
+into the flow and builds both levels again: partition run P11 and tile run
+T7. Threads are pinned as before: 4, and 8 for detailed routing and the ECO
+stage.
+
+What changed, and why
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause (run)
+     - commit
+   * - configuration inputs of the partition: outside delay floor 300 ps
+       (sign-off configuration and budget generator); budgets files
+       regenerated from the same T5/P7 tables
+     - P8: the uniform 550 ps floor left no room for the hold delay that
+       the tile's early launch asks for (-43 ps at FF), setup -21.5 ps; the
+       routed tile drives those ports at most 247 ps after the partition's
+       mean arrival
+     - 7a827e5
+   * - after the tree, a leaf buffer that drives only flops and stands more
+       than 10 um from their centre moves there; parent clock nets over
+       60 um get repeaters (``repair_clock_nets``)
+     - T6: ``clkbuf_4_8__f_u_stream_out.g_coset[1].g_entry[9].entry_clk``
+       40 um from its five flops, routed to 177 um (HPWL 55 um), 182 ps of
+       clock slew at SS; P8: ``clknet_leaf_30_clk_regs`` over 104 um, 83 ps
+     - 7a827e5
+   * - partition leaves of 20 flops within 40 um (were 30 within 50)
+     - P8: a leaf of 30 flops over 67 um read 50 ps at SS once routed
+     - 7a827e5
+   * - ``repair_design`` after the tree aims 30% under the slew limit and
+       20% under the capacitance limit
+     - P8: repair buffers with 80 and 116 loads at 0.43 ns once routed
+       (limit 0.32 ns); T6: scan flops driving 40 to 90 um
+     - 7a827e5
+   * - ECO: no padding of moved cells; a reroute that stops on a pin
+       without access point (after two retries) or leaves more markers than
+       the routed database is routed again whole from its global route
+     - P8, P9, T6: incremental reroutes left 57, 191 and 2,179 markers;
+       P10: padding routed clean but displaced the moved cells
+     - 265b4b2
+
+Partition run P11
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement
+     - 44.4% of the rows, setup +51.1 ps at SS
+   * - tree
+     - 51 of 304 leaf buffers moved to their flops' centre; 4 repeaters on
+       3 parent nets; insertion 280.4 to 336.6 ps (spread 56.2 ps); 2,837
+       hold buffers; setup +63.8 ps, hold +10.0 ps; 47.8% of the rows
+   * - global route
+     - no overflow; setup +51.6 ps, hold +9.5 ps; insertion 285.4 to
+       350.3 ps; 47.9% of the rows
+   * - detailed route
+     - no marker
+   * - ECO, routed database
+     - setup +44.5 ps, hold +5.5 ps at FF alone (11 endpoints under 8 ps),
+       clock slew 49.1 ps at SS (none over 60), data slew over its limit on
+       one pin
+   * - ECO round 1
+     - 195 cells added, resized or moved (port buffers, hold, one
+       repeater); one retry for a pin without access point
+       (``u_twiddle.g_entry[2].value[17]/SE``); 482 nets rerouted, no
+       marker; setup +42.0 ps, hold +8.0 ps at FF alone (none under
+       8 ps), clock slew 48.6 ps at SS, no data slew miss. No round 2 was
+       needed, and the whole reroute was not used.
+   * - final
+     - insertion 282.1 to 354.1 ps (spread 72.0 ps) from the clock pin at
+       SS, setup +51.0 ps, hold +7.8 ps
+   * - sign-off
+     - setup +51.8 ps, hold +8.0 ps, power 84.14 mW; slack, clocks and
+       electrical pass. The first run (commit 265b4b2) said SIGNOFF FAIL
+       only because the pending list still named those three checks; the
+       rows were removed and the repeated run says SIGNOFF PASS (28 checks
+       pass; frozen, antenna, rebuilt, levels, faults and record not
+       applicable).
+
+Tile run T7
+-----------
+
+The tile started from T6's floorplan and grid (unchanged inputs) once P11
+reached global route: its placement, tree, global and detailed routes read
+the partition's views written from P11's global route
+(``COSET_VIEW_SOURCE=groute``), and its ECO and final stages the views of
+P11's final layout. A rebuild from a clean checkout uses the final views
+throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - tree
+     - 103 of 1,226 leaf buffers moved; balance: 307 delay buffers in 112
+       groups, 146 in 92 leaves; partition pins' and tile flops' means
+       530.1 and 530.4 ps; tile registers 489.4 to 546.4 ps (spread
+       56.9 ps); setup +29.4 ps, hold +10.0 ps
+   * - global route
+     - no overflow; tile registers 508.8 to 613.4 ps (spread 104.6 ps),
+       latest ``u_stream_out.g_coset[1].g_entry[7].data_q[84]``; setup
+       +25.9 ps, hold -39.6 ps (1,094.9 ps total)
+
+The latest subtree at global route, traced stage by stage against the
+placement estimate: every net on the way from the port adds a little, and
+three add most of it, a single-load delay net of 43 um
+(``delaynet_10_clk``, 5.5 ps at placement, 20 ps at global route), the
+gate's subtree root net (fanout 8, 36 um, +12.6 ps) and the leaf net; in
+all 555.9 ps at placement against 601.8 ps at global route.
+
+Tried and dropped at global route (not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - balance the tile's groups and leaves again on global-route
+       parasitics: a late unit loses delay buffers that the tree stage's
+       balance put ahead of it alone, an early one gets more (24 removed,
+       170 added)
+     - on the incremental global route 515.9 to 592.8 ps (spread 76.9 ps);
+       hold repair after it then stopped with EST-0104. With the level
+       routed globally again from scratch, the same layout read 485.7 to
+       616.7 ps (spread 131.0 ps): the clock nets' global routes move by
+       up to 30 ps between two global routes of one placement, so a balance
+       on them does not hold, and it was dropped.
+   * - hold repair at global route (as the partition does)
+     - 870 endpoints; after 10 minutes the repair had not finished its
+       first pass (as in T4), so it was stopped. Hold is repaired in the
+       ECO stage on the routed database, as before.
