@@ -264,7 +264,10 @@ proc route_round {nets before} {
     }
   }
   global_route -end_incremental -allow_congestion
-  if {[catch {incremental_route $nets} left]} {
+  if {[dict size $nets] > $::whole_route_nets} {
+    report_line "ECO [dict size $nets] nets to reroute is over $::whole_route_nets"
+    set left [full_route]
+  } elseif {[catch {incremental_route $nets} left]} {
     report_line "ECO the incremental reroute stopped: $left"
     set left [full_route]
   } elseif {$left > $before} {
@@ -304,8 +307,8 @@ proc full_route {} {
   }
   global_route -end_incremental -allow_congestion
   file delete $::build_dir/eco_drc.rpt
-  tee -file $::build_dir/eco_full_route.log detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 -or_k 1 \
-    -droute_end_iter $::iterations -verbose 1
+  tee -file $::build_dir/eco_full_route.log [list detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 \
+    -or_k 1 -droute_end_iter $::iterations -verbose 1]
   set left 0
   if {[file exists $::build_dir/eco_drc.rpt]} {
     set left [llength [read_markers $::build_dir/eco_drc.rpt]]
@@ -364,6 +367,12 @@ set iterations 40
 # More markers than that are a routing problem, not an ECO: they are left as
 # routed and reported.
 set marker_limit 100
+
+# A round that reroutes more nets than this routes every net again whole at
+# once. The tile's round 1 of run T7 edited 5,636 nets; its incremental
+# reroute stopped on a pin without access point, and the retry still held
+# 2,578 markers after 25 minutes.
+set whole_route_nets 2000
 
 # ROUND 1: SLEW, HOLD AND MARKERS
 set placed [open_round]
