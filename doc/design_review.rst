@@ -270,10 +270,10 @@ script that covers the row once it exists, and says "planned" before that.
        15,650 um^2 (partition) and 112,600 um^2 (die).
      - Trial synthesis record and sign-off counts; floorplan check of final
        utilization (47.5% to 48.5%), channel and lanes; the die-area goals.
-     - met: sizes recorded (runs S1, P7 and T5); run P8 routed at 47.71% of
-       its rows, goals pass at sign-off (15,490.6 um^2), T6's die 111,857
-       um^2 with a 12.000 um channel (the P8 figure is without the ECO
-       stage's repairs, which that run dropped)
+     - met: sizes recorded (runs S1, P7 and T5); run P11's final layout,
+       ECO repairs included, at 47.95% of its rows (own check), goals pass
+       at sign-off (15,490.6 um^2, SIGNOFF PASS); T6's and T7's die 111,857
+       um^2 with a 12.000 um channel
    * - F-3
      - 3.5 mW per bump was held as a limit, though the requirements give
        none. With 380 mW over the tile no grid or bump plan that was tried
@@ -325,11 +325,14 @@ script that covers the row once it exists, and says "planned" before that.
        tile.
      - ``make own-insertion`` (flat insertion and skew at SS); sign-off
        ``clocks`` (slew at TT, port skew); flat hold at FF.
-     - open: T6 at the tree stage puts the four partition pins within 2.3 ps
-       (about 205 ps) and the tile's registers at 491 to 551 ps with port
-       registers within 18 ps of their mean; at global route the Taylor
-       stream subtree reaches 602.5 ps and the routed tree 182 ps of clock
-       slew at SS on 77 pins (runs/fourth_pass.rst)
+     - open: the partition meets its part (P11 sign-off: clock slew
+       41.3 ps at TT, port skew 22.0 ps, pin to sink 282.1 to 354.1 ps).
+       The tile does not once routed: T7 keeps its registers at 489.4 to
+       546.4 ps at the tree stage, but flat at SS on its routed layout the
+       sinks span 483.4 to 635.3 ps (skew 151.8 ps), the north partition
+       pins come about 21 ps after the south ones, and the output FIFO's
+       leaves of ``u_stream_out.g_coset[1]``, 4 to 7 flops over about 50 um,
+       read up to 120.1 ps of clock slew at SS (runs/fifth_pass.rst)
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside
@@ -344,10 +347,11 @@ script that covers the row once it exists, and says "planned" before that.
        levels.
      - ``make own-flat-timing`` in both modes at SS and FF; partition
        sign-off of its port budgets.
-     - open: budgets generated from T5 with P7 (``make partition-budgets``);
-       P8 misses setup by 21.5 ps on configuration inputs, where the new
-       hold budgets put a hold buffer on each and the ECO stage's repairs
-       were dropped; flat timing not run on P8 and T6
+     - open: budgets generated from T5 with P7 (``make partition-budgets``),
+       with a 300 ps floor on the configuration inputs, where the hold
+       budgets put a hold buffer on each (P8 missed setup by 21.5 ps at
+       550 ps); P11 signs off against them (setup +51.8 ps, hold +8.0 ps);
+       flat timing not yet run on T7 with P11
    * - R5-1
      - IR percentages were taken against 0.70 V while the targets are set at
        SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.

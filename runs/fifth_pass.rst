@@ -139,3 +139,78 @@ Tried and dropped at global route (not committed):
      - 870 endpoints; after 10 minutes the repair had not finished its
        first pass (as in T4), so it was stopped. Hold is repaired in the
        ECO stage on the routed database, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - detailed route (global route without repair, as in T6)
+     - 2 markers after 20 iterations, 42 minutes on 8 threads
+   * - routed, ECO stage's report
+     - setup +31.1 ps, hold -62.6 ps at FF alone (722 endpoints under
+       8 ps), clock slew up to 120.1 ps at SS on 8 register clock pins,
+       36 data pins over their slew limit
+   * - flat insertion at SS on the routed layout with P11 (``make
+       own-insertion`` on the routed netlist and its extraction)
+     - 30,868 sinks, 483.4 to 635.3 ps, spread 151.8 ps: FAIL against 595
+       and 100 ps. Tile registers 491.1 to 635.3 ps; copies 0 and 2 (south)
+       start at 484.9 and 483.4 ps, copies 1 and 3 (north) at 506.1 and
+       503.1 ps, each spread 71.9 ps.
+
+The register clock pins over 50 ps at SS once routed, with their leaf
+(routed extraction, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf net
+     - flops
+     - HPWL (um)
+     - driver input slew (ps)
+     - worst pin slew (ps)
+   * - ``clknet_4_10__leaf_u_stream_out.g_coset[1].g_entry[1].entry_clk``
+     - 4
+     - 49.6
+     - 45.6
+     - 120.1
+   * - ``clknet_4_14__leaf_u_stream_out.g_coset[1].g_entry[2].entry_clk``
+     - 5
+     - 55.1
+     - 58.3
+     - 110.0
+   * - ``clknet_4_10__leaf_u_stream_out.g_coset[1].g_entry[6].entry_clk``
+     - 4
+     - 53.9
+     - 46.6
+     - 66.9
+   * - ``clknet_4_15__leaf_u_stream_out.g_coset[1].g_entry[1].entry_clk``
+     - 7
+     - 54.3
+     - 54.0
+     - 50.1
+   * - ``clknet_leaf_9_u_taylor.u_group.g_register[1].term_clk``
+     - 16
+     - 72.6
+     - 12.9
+     - 77.5
+   * - three more Taylor group leaves of 16 flops
+     - 16
+     - 75.0 to 79.7
+     - 12.1 to 13.3
+     - 50.1 to 50.8
+
+Each leaf's flops lie about 50 to 80 um apart, so moving the buffer to
+their centre (103 leaves moved at the tree stage) leaves half that on
+either side; the tree builder's leaf diameter of 25 um does not hold under
+these gates.
+
+ECO stage. Round 1 edits 2,917 cells on 5,593 nets (5,636 with those
+around the 2 markers): hold repair at -62.6 ps
+on 722 endpoints, 36 slew repairs and port buffers. The first attempt
+rerouted incrementally; it stopped on a scan pin without access point
+(``u_stream_out.g_coset[1].port_data_q[24]/SE``), retried, and still held
+2,578 markers after 25 minutes, and the whole route that followed stopped
+at once (STA-0562: the router's flags were read by ``tee``). With both
+mended (commit d60b0b8) a round over 2,000 nets routes every net again at
+once; the stage was run again that way.

@@ -9,67 +9,56 @@ hardened partitions, and each partition evaluates the row on its own coset of
 voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 1.0 GHz at the slow corner.
 
-![Tile after detailed routing (run T6)](runs/afft_tile_route.png)
+![Partition after its ECO stage (run P11)](runs/afft_coset_final.png)
 
-The picture is the routed tile of run T6 (commit 79ba979, before its ECO
-stage, which was dropped): the four
-partitions of the resized outline as abstracts, the sensor in its keep-out
-on the spine, and the strip along the south edge with the row-buffer halves
-facing each other across the row channel (west), the Taylor engine in the
-middle and the intermediate SRAMs (east). The routed partition of run P8 is
-in runs/afft_coset_final.png, that of P10 (after its ECO stage) in
-runs/afft_coset_p10_final.png, and T5's routed tile in
+The picture is the finished partition of run P11 (flow at commit 7a827e5,
+ECO stage at 265b4b2), which signs off: the register files along the west
+edge and the pin band on the east edge, at 47.95% of its rows. The routed
+tile of run T6 is in runs/afft_tile_route.png and T5's finished tile in
 runs/afft_tile_final.png.
 
-**Status: the design is not signed off.** This pass took the plan changes
-after the first full build into the flow (runs/fourth_pass.rst): the
-partition outline resized for 48% utilization, a matched clock trunk with
-the tile's register tree balanced to the partitions' latency, a new power
-grid and bump plan, partition port budgets from the routed tile, and 10 ps
-setup and hold margins. The revised specification was reviewed against the
-requirements before the build. The partition (run P8, commit 02f97ff) was
-built to GDS, but its ECO stage left router markers after its reroute
-and kept the routed database without its repairs, so its sign-off run says
-**SIGNOFF FAIL** (25 checks pass; slack -21.5 ps on configuration inputs,
-clock slew 78.1 ps at TT on 14 pins, data slew 0.43 ns on 128 pins). Run
-P7, the last signed-off partition (SIGNOFF PASS, commit ef35660), has the
-old outline. The tile (run T6) reached detailed routing with no overflow
-and 2 router markers, but its ECO stage left 2,179 markers after
-rerouting 6,644 nets and fell back to the routed database, so T6 has no
-final layout and no sign-off run. The last tile sign-off is T5 (SIGNOFF
-OPEN, commit 9d1d71a). CI (`make test` on a fresh clone with an empty
-HOME) passed at commit 4baf371.
+**Status: the design is not signed off.** The partition is: run P11 says
+**SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT,
+port skew 22.0 ps, IR drop 0.487%, DRC and LVS clean; records at commit
+bea2ec2). The tile is not: run T7 (the same flow, with the partition's
+views) routes with 2 router markers, but its routed clock tree misses the
+tile's targets (flat insertion up to 635.3 ps against 595 and skew 151.8 ps
+against 100, clock slew up to 120.1 ps at SS on 8 register clock pins, see
+below), and its ECO stage and sign-off run were still to finish at this
+commit. The last tile sign-off is T5 (SIGNOFF OPEN, commit 9d1d71a). What
+changed in this pass and why is in runs/fifth_pass.rst. CI (`make test` on
+a fresh clone with an empty HOME) passed at commit bea2ec2.
 
 ## Targets
 
-Figures of runs P8 (sign-off at commit 02f97ff, recorded in
-runs/signoff.csv) and T6 (stage reports; no sign-off run yet), and of the
-trials in runs/fourth_pass.rst where marked. The last full sign-off of the
-tile is T5 (commit 9d1d71a), with the old outline, trunk and grid.
+Figures of runs P11 (sign-off, recorded in runs/signoff.csv) and T7 (stage
+reports and the project's own flat insertion check on T7's routed layout
+before its ECO stage). The last full sign-off of the tile is T5 (commit
+9d1d71a), with the old outline, trunk and grid.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P8 sign-off bench) | met |
-| core clock at SS, setup | 1.0 GHz | partition -21.5 ps on 17 configuration-input endpoints (P8, ECO repairs not applied); tile +4.5 ps at global route (T6) | open |
-| hold | 0 ps at every corner | partition +2.1 ps at FF (P8); tile -50.9 ps at FF once routed (T6, hold is repaired in the ECO stage, which was dropped) | open at the tile |
-| shift mode at SS | 100 MHz | partition setup +3.37 ns, hold as in func (P8) | met at the partition |
-| clock insertion, port to any sink | at most 595 ps | T6 at the tree stage: partition pins 203.7 to 206.0 ps, tile registers 491.1 to 551.4 ps; P8 tree 272.5 to 341.6 ps pin to sink, so about 476 to 548 ps flat; at global route the tile's registers reach 602.5 ps | open |
-| clock skew | at most 100 ps | T6 tile registers 60.3 ps at the tree stage, 100.1 ps at global route; partition 69.2 ps (P8) | open |
-| clock slew at TT | at most 60 ps | partition 78.1 ps on 14 pins (P8); 182.0 ps at SS on 77 register clock pins once routed (T6, ECO stage report) | open |
-| port skew | at most 50 ps | partition 36.9 ps (P8); tile port registers within 18 ps of their mean at the tree stage (T6) | open at the tile |
-| data slew and port buffers | 0.32 ns, a buffer at every port | partition 0.43 ns on 128 pins (P8, ECO repairs not applied) | open |
-| router markers, DRC, LVS | none | P8: 0 markers, DRC and LVS pass; T6 2 markers after detailed routing, 2,179 after its ECO reroute (dropped) | open at the tile |
-| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); T6's routed tile holds 84 SLVT cells (the trunk's 10 and the tree's wire buffers among them) of 169,405 placed instances, fillers included; the flat check was not run on T6 | met (T5) |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P8 sign-off, 3.41 mV at the twiddle table register file); tile 0.95% VDD, 0.95% VSS, 0.40% VDDA on T6's routed layout with the new grid (own analysis, not sign-off; runs/fourth_pass.rst) | open at the tile |
-| partition utilization | 48% final (47.5% to 48.5%) | 47.71% of the rows (P8, own check on the routed layout, without the ECO's repairs) | met |
-| outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P8 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 (T6) | met |
+| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P11 sign-off bench) | met |
+| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile +31.1 ps on the routed layout before its ECO stage (T7) | met at the partition |
+| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile -62.6 ps at FF on the routed layout, repaired in the ECO stage (T7) | met at the partition |
+| shift mode at SS | 100 MHz | partition setup +3.37 ns, hold as in func (P11) | met at the partition |
+| clock insertion, port to any sink | at most 595 ps | flat at SS on T7's routed layout with P11: 483.4 to 635.3 ps; tile registers 491.1 to 635.3 ps, latest `u_stream_out.g_coset[1].g_entry[7].data_q[84]` | open |
+| clock skew | at most 100 ps | flat 151.8 ps (T7 routed with P11); tile registers 144.1 ps; each partition copy 71.9 ps | open |
+| clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 120.1 ps at SS on 8 register clock pins once routed (T7, output FIFO and Taylor group leaves) | open at the tile |
+| port skew | at most 50 ps | partition 22.0 ps (P11 sign-off) | met at the partition |
+| data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile 36 pins over once routed, repaired in the ECO stage (T7) | met at the partition |
+| router markers, DRC, LVS | none | P11: 0 markers, DRC and LVS pass; T7: 2 markers after detailed routing | open at the tile |
+| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); not measured on P11 and T7 | met (T5) |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); tile 0.95% VDD, 0.95% VSS, 0.40% VDDA on T6's routed layout with the new grid (own analysis, not sign-off; runs/fourth_pass.rst) | open at the tile |
+| partition utilization | 48% final (47.5% to 48.5%) | 47.95% of the rows (P11 final layout, own check) | met |
+| outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P11 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 | met |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| plain channels | at most 12 um | 12.000 um (T6 floorplan) | met |
+| plain channels | at most 12 um | 12.000 um (T6 floorplan, which T7 keeps) | met |
 | sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T5) | met (T5) |
 | scan shift, 21 chains | every chain flushes | all flush on the T5 and P7 netlists | met (T5, P7) |
-| line and branch coverage | at least 90% | 100% and 100% (P8 sign-off) | met |
-| partition size | about 26,000 cells | 35,850 synthesized, 38,399 placed (P8) | recorded |
+| line and branch coverage | at least 90% | 100% and 100% (P11 sign-off) | met |
+| partition size | about 26,000 cells | 35,850 synthesized, 38,567 placed (P11) | recorded |
 | tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
 | all levels | about 120,000 cells, 40 SRAMs | 206,291 placed standard cells in T5, 40 SRAMs | recorded |
 
@@ -78,53 +67,45 @@ beside the drop.
 
 ## What is open
 
-- The partition's ECO stage. In P8 its reroute stopped on a pin without
-  access point (DRT-1231), routed that cell's nets again and left 57
-  markers that the router held to its 40th iteration, so the stage kept the
-  routed database without its repairs. The stage now also reroutes cells
-  whose pins changed nets (setup repair swaps gate inputs in place); run
-  again with that (P9), it rerouted 1,867 nets and left 191 markers, so the
-  routed database stood again. The cause is not found: 19 of P8's 57
-  markers lie between two nets that the ECO created. Until it is, the
-  partition misses setup (-21.5 ps on configuration inputs, where the new
-  hold budgets put a hold buffer on each input), clock slew (78.1 ps) and
-  data slew (128 pins).
-- The tile's clock after routing. At the tree stage T6 meets the plan:
-  the four partition pins within 2.3 ps of each other at about 205 ps, the
-  tile's registers at 491 to 551 ps, port registers within 18 ps of their
-  mean. At global route the Taylor stream registers stretch to 602.5 ps,
-  because the upper levels of their subtree are long wires that global
-  routing makes slower than the placement estimate (one such net adds
-  about 70 ps), and the routed tree reads clock slew up to 182 ps at SS on
-  77 register clock pins. The ECO stage no longer splits the tile's leaves.
-- The ECO stage's reroutes. Every ECO reroute of this pass stopped on a
-  pin without access point and then left markers: P8 57, P9 191, T6 2,179,
-  and the stage fell back to the routed database each time. With a free
-  site kept on either side of each cell that a round moves (P10), the
-  partition's first round routed clean, but the cells landed further from
-  where the repairs put them, and the finished layout reads setup
-  -60.0 ps, hold -62.2 ps at FF and insertion up to 435.2 ps pin to sink,
-  worse than before the ECO; P10 was not taken to sign-off. The stage
-  needs the padding on new cells without displacing the moved clock
-  buffers, or a placement that leaves room around the flops whose scan
-  pins lose their access point; that is the next step.
-- Flat timing, flat insertion and skew, and the tile's IR drop on the new
-  grid have not been measured by their checks on this build.
-- The partition's ``-max`` budgets stay at 550 ps, above the 247 to 437 ps
-  that the routed tile leaves, because the partition's sign-off port
-  entries hold every functional port to at least 550 ps.
+- The tile's routed clock tree. At the tree stage T7 keeps its registers at
+  489.4 to 546.4 ps; global routing stretches them to 508.8 to 613.4 ps and
+  detailed routing to 491.1 to 635.3 ps. The latest subtrees are the output
+  FIFO's entries of `u_stream_out.g_coset[1]`, along the south edge: each
+  entry's gated subtree ends in leaves of 4 to 7 flops spread over about
+  50 um (the builder's leaf diameter of 25 um does not hold there), and the
+  wires on their way from the port each read slower once routed than the
+  placement estimate that the balance used (555.9 against 601.8 ps at
+  global route for one flop). The same leaves read clock slew up to
+  120.1 ps at SS. Once routed, the north partitions' clock pins come about
+  21 ps after the south ones (u_coset1 and u_coset3 start at 506.1 and
+  503.1 ps against 484.9 and 483.4 ps). A balance of the tile's tree on
+  global-route parasitics was tried and dropped: two global routes of one
+  placement differ by up to 30 ps on a clock net (runs/fifth_pass.rst).
+  Next: keep each FIFO entry's flops together (a region or cluster per
+  entry), so that its leaves are short, and balance the trunk's two lanes
+  on the routed layout.
+- The tile's ECO stage. Round 1 edits 5,636 nets (hold on 722 endpoints at
+  -62.6 ps, 36 data pins over their slew limit, port buffers); the
+  incremental reroute stopped on a scan pin without access point and its
+  retry still held 2,578 markers after 25 minutes, so a round over 2,000
+  nets now routes every net again at once (commit d60b0b8).
+- Flat timing, the tile's IR drop and SLVT share have not been measured by
+  their checks on this build; the partition's budgets come from T5 with P7,
+  not yet from T7.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
   which the partition's contract allows).
-- How the build ran. P8 and T6 were built with make in a build folder of
-  their own, the synthesis of both levels taken over by content from the
-  P7 and T5 build. The tile's stages were started from the partition's
-  views of its routed database (P8), with the partition's LEF held back
-  (make -o) while the partition's ECO stage ran again; the views came out
-  the same by content, since that ECO was dropped. The ECO script changed
-  between the partition's runs and during the tile's, so each ECO stage ran
-  the commit named in runs/fourth_pass.rst. `make signoff` from a clean
+- How the build ran. P11 and T7 were built with make in a build folder of
+  their own, starting from P8's and T6's databases where the inputs were
+  unchanged by content (synthesis, the tile's floorplan and grid). The
+  tile's placement, tree and routes read the partition's views written
+  from P11's global route (`COSET_VIEW_SOURCE=groute`), and its ECO and
+  final stages the views of P11's final layout, with the partition's and
+  the tile's earlier stages held back by `make -o`; the partition's LEF is
+  the same by content in both. Two trials changed the global-route script
+  for a while, so P11's global route ran three times; the script is back as
+  it was, and the three runs' reports read the same. `make signoff` from a clean
   checkout has not been run on this pass.
 
 ## Tools
