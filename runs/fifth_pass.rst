@@ -213,4 +213,29 @@ rerouted incrementally; it stopped on a scan pin without access point
 2,578 markers after 25 minutes, and the whole route that followed stopped
 at once (STA-0562: the router's flags were read by ``tee``). With both
 mended (commit d60b0b8) a round over 2,000 nets routes every net again at
-once; the stage was run again that way.
+once; the stage was run again that way (commit d60b0b8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - round 1, whole route
+     - 50,282 nets routed again, 2 markers (as after detailed routing), 37
+       minutes; setup +11.0 ps (test inputs free), hold +0.4 ps at FF
+       alone with 44 endpoints under the 8 ps target, clock slew 115.9 ps
+       at SS on 8 pins, data slew over its limit on 21 pins
+   * - round 2, hold only
+     - 87 cells on 719 nets; the incremental reroute left 4 markers against
+       2, so the whole route began again. It was stopped by hand for time,
+       and round 1's database stands (eco_report.txt says so).
+   * - final (func as written)
+     - setup -13.5 ps at SS (``out_tready`` to the enable of
+       ``u_stream_out.g_coset[3].u_spare_gate``: 500 ps outside delay, an
+       AO21x1 and a NOR2x2 at 120 ps of slew, 82 ps of gating setup), hold
+       +0.4 ps; tile registers 500.4 to 641.5 ps
+
+Own checks on P11 and T7's final layouts and netlists: SLVT 0.1% flat (110
+of 208,279 cells), keep-out, floorplan and utilization (47.95%), scan shift
+through every chain at both levels, and the four-state reset simulation
+pass.

@@ -19,44 +19,48 @@ runs/afft_tile_final.png.
 
 **Status: the design is not signed off.** The partition is: run P11 says
 **SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT,
-port skew 22.0 ps, IR drop 0.487%, DRC and LVS clean; records at commit
-bea2ec2). The tile is not: run T7 (the same flow, with the partition's
-views) routes with 2 router markers, but its routed clock tree misses the
-tile's targets (flat insertion up to 635.3 ps against 595 and skew 151.8 ps
-against 100, clock slew up to 120.1 ps at SS on 8 register clock pins, see
-below), and its ECO stage and sign-off run were still to finish at this
-commit. The last tile sign-off is T5 (SIGNOFF OPEN, commit 9d1d71a). What
-changed in this pass and why is in runs/fifth_pass.rst. CI (`make test` on
-a fresh clone with an empty HOME) passed at commit bea2ec2.
+port skew 22.0 ps, IR drop 0.487%, DRC and LVS clean), and `signoff run
+--release` passes on it too. The tile is not: run T7's sign-off (commit
+321e188, with P11's views) leaves setup -13.8 ps at SS on `out_tready` into
+a spare clock gate's enable, clock slew 110.6 ps at TT on 7 register clock
+pins of the output FIFO, data slew up to 0.327 ns at FF on 21 pins, and
+one M6 short where the tile's wire enters a partition pin (`res_data[30]`
+of `u_coset0`), which fails LVS and routing; its IR drop now passes (1.5%
+per rail, VDDA included). Flat across both levels (T7 with P11) the clock
+spans 481.7 to 635.1 ps at SS (skew 153.4 ps) against 595 and 100 ps, and
+flat timing misses setup by 19.4 ps and hold by 9.3 ps at SS; FF passes.
+Each miss is on signoff/pending with its cause. The last tile sign-off
+before this pass is T5 (SIGNOFF OPEN, commit 9d1d71a). What changed in this
+pass and why is in runs/fifth_pass.rst. CI (`make test` on a fresh clone
+with an empty HOME) passed at commit bea2ec2.
 
 ## Targets
 
-Figures of runs P11 (sign-off, recorded in runs/signoff.csv) and T7 (stage
-reports and the project's own flat insertion check on T7's routed layout
-before its ECO stage). The last full sign-off of the tile is T5 (commit
-9d1d71a), with the old outline, trunk and grid.
+Figures of the sign-off runs of P11 and T7 (recorded in runs/signoff.csv)
+and of the project's own checks on their final layouts (flat timing and
+insertion from the two sign-off extractions).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P11 sign-off bench) | met |
-| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile +31.1 ps on the routed layout before its ECO stage (T7) | met at the partition |
-| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile -62.6 ps at FF on the routed layout, repaired in the ECO stage (T7) | met at the partition |
+| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile -13.8 ps on `out_tready` to a spare clock gate (T7 sign-off); flat -19.4 ps on 8 endpoints | open at the tile |
+| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile passes its sign-off (T7); flat -9.3 ps at SS on 43 endpoints from `u_coset2` into the output FIFO, +0.4 ps at FF | open flat |
 | shift mode at SS | 100 MHz | partition setup +3.37 ns, hold as in func (P11) | met at the partition |
-| clock insertion, port to any sink | at most 595 ps | flat at SS on T7's routed layout with P11: 483.4 to 635.3 ps; tile registers 491.1 to 635.3 ps, latest `u_stream_out.g_coset[1].g_entry[7].data_q[84]` | open |
-| clock skew | at most 100 ps | flat 151.8 ps (T7 routed with P11); tile registers 144.1 ps; each partition copy 71.9 ps | open |
-| clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 120.1 ps at SS on 8 register clock pins once routed (T7, output FIFO and Taylor group leaves) | open at the tile |
-| port skew | at most 50 ps | partition 22.0 ps (P11 sign-off) | met at the partition |
-| data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile 36 pins over once routed, repaired in the ECO stage (T7) | met at the partition |
-| router markers, DRC, LVS | none | P11: 0 markers, DRC and LVS pass; T7: 2 markers after detailed routing | open at the tile |
-| SLVT share | at most 35% | 16 of 206,291 cells flat (T5); not measured on P11 and T7 | met (T5) |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); tile 0.95% VDD, 0.95% VSS, 0.40% VDDA on T6's routed layout with the new grid (own analysis, not sign-off; runs/fourth_pass.rst) | open at the tile |
+| clock insertion, port to any sink | at most 595 ps | flat at SS, T7 with P11: 481.7 to 635.1 ps; tile registers 494.0 to 635.1 ps, latest `u_stream_out.g_coset[1].g_entry[7].data_q[84]` | open |
+| clock skew | at most 100 ps | flat 153.4 ps (T7 with P11); tile registers 141.2 ps; each partition copy 71.9 ps | open |
+| clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 110.6 ps on 7 register clock pins of the output FIFO's leaves (T7 sign-off) | open at the tile |
+| port skew | at most 50 ps | partition 22.0 ps (P11 sign-off); the tile's clocks check passes it (T7 sign-off) | met |
+| data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile 0.327 ns at FF on 21 pins after its ECO stage's whole reroute, port buffers met (T7 sign-off) | open at the tile |
+| router markers, DRC, LVS | none | P11: 0 markers, DRC and LVS pass; T7: 2 markers, both one M6 short at `u_coset0`'s pin `res_data[30]` (routing and LVS fail) | open at the tile |
+| SLVT share | at most 35% | 110 of 208,279 cells flat, 0.1% (P11 and T7, own check) | met |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); the tile's sign-off ir check passes on every rail, VDDA included (T7) | met |
 | partition utilization | 48% final (47.5% to 48.5%) | 47.95% of the rows (P11 final layout, own check) | met |
 | outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P11 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 | met |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| plain channels | at most 12 um | 12.000 um (T6 floorplan, which T7 keeps) | met |
-| sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T5) | met (T5) |
-| scan shift, 21 chains | every chain flushes | all flush on the T5 and P7 netlists | met (T5, P7) |
+| plain channels | at most 12 um | 12.000 um (T7, own check) | met |
+| sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T7, own check) | met |
+| scan shift, 21 chains | every chain flushes | all flush on the T7 and P11 netlists | met |
 | line and branch coverage | at least 90% | 100% and 100% (P11 sign-off) | met |
 | partition size | about 26,000 cells | 35,850 synthesized, 38,567 placed (P11) | recorded |
 | tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
@@ -85,13 +89,21 @@ beside the drop.
   entry), so that its leaves are short, and balance the trunk's two lanes
   on the routed layout.
 - The tile's ECO stage. Round 1 edits 5,636 nets (hold on 722 endpoints at
-  -62.6 ps, 36 data pins over their slew limit, port buffers); the
-  incremental reroute stopped on a scan pin without access point and its
-  retry still held 2,578 markers after 25 minutes, so a round over 2,000
-  nets now routes every net again at once (commit d60b0b8).
-- Flat timing, the tile's IR drop and SLVT share have not been measured by
-  their checks on this build; the partition's budgets come from T5 with P7,
-  not yet from T7.
+  -62.6 ps, data slew, port buffers). Its incremental reroute stopped on a
+  scan pin without access point and its retry held 2,578 markers after 25
+  minutes, so a round over 2,000 nets now routes every net again at once
+  (commit d60b0b8): T7's round 1 did so in 37 minutes with the 2 markers
+  of detailed routing, hold +0.4 ps at FF. That whole reroute left 21 new
+  data slew misses and the setup miss on `out_tready`, which no later
+  round repairs; round 2 (hold only) was stopped for time.
+- The M6 short at `u_coset0`'s pin `res_data[30]` (T6 had it at
+  `res_data[1]`): the tile's wire into the pin touches the partition's VDD
+  shape beside it. The partition's pins have to keep the track beside its
+  M6 supply shapes free.
+- Flat timing at SS: setup -19.4 ps (the `out_tready` paths) and hold
+  -9.3 ps from `u_coset2`'s result registers into the output FIFO, whose
+  subtree is the tile's latest. The partition's budgets still come from
+  T5 with P7, not from T7.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
@@ -103,7 +115,9 @@ beside the drop.
   from P11's global route (`COSET_VIEW_SOURCE=groute`), and its ECO and
   final stages the views of P11's final layout, with the partition's and
   the tile's earlier stages held back by `make -o`; the partition's LEF is
-  the same by content in both. Two trials changed the global-route script
+  the same by content in both. The tile's ECO stage ran twice (the first
+  stopped at its whole reroute, STA-0562); in the second, round 2 was
+  stopped by hand and round 1's database was put back for the final stage. Two trials changed the global-route script
   for a while, so P11's global route ran three times; the script is back as
   it was, and the three runs' reports read the same. `make signoff` from a clean
   checkout has not been run on this pass.
