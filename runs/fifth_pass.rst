@@ -239,3 +239,25 @@ Own checks on P11 and T7's final layouts and netlists: SLVT 0.1% flat (110
 of 208,279 cells), keep-out, floorplan and utilization (47.95%), scan shift
 through every chain at both levels, and the four-state reset simulation
 pass.
+
+Sign-off of T7 (commit 321e188; the pending rows for routing and LVS were
+added while it ran, so it reports them as failed rather than open): SIGNOFF
+FAIL, 24 checks pass. Setup -13.8 ps at SS in func (the ``out_tready``
+path above, 3 endpoints), hold +0.4 ps, clock slew 110.6 ps at TT on 7
+register clock pins of the output FIFO, port skew 22.0 ps (passes), data
+slew 0.3267 ns at FF on 21 pins, routing and LVS: one M6 short between
+``res_data[30]`` and VDD at (155.77, 95.89) um, where the tile's wire ends on
+``u_coset0``'s pin beside the partition's VDD shape (the router's two
+markers). DRC, IR (0.945% VDD, 0.944% VSS, 0.756% VDDA by ``make own-ir``),
+bench, equivalence, gate simulation, mutants, crossings and goals pass.
+Power 383.7 mW.
+
+Flat across both levels from the two sign-off extractions (``make
+own-flat-timing own-insertion``): func at SS setup -19.4 ps on 8 endpoints
+(the ``out_tready`` paths) and hold -9.3 ps on 43 endpoints (``u_coset2``'s
+result registers into ``u_stream_out.g_coset[2].arrive_data``), shift at SS
+hold -9.3 ps, FF passes in both modes (hold +0.4 ps). Insertion at SS 481.7
+to 635.1 ps, skew 153.4 ps.
+
+``signoff run --release`` on the partition (P11): SIGNOFF PASS, 29 checks.
+It was not run on the tile, whose misses stay listed.

@@ -208,6 +208,17 @@ after it.
      - 0
      - 5,718
      - fifth_pass.rst
+   * - T7
+     - 7a827e5, ECO at d60b0b8
+     - afft_tile
+     - sign-off: not signed off (setup, clock slew, data slew, one M6 short at a partition pin)
+     - -13.8
+     - -28.9
+     - +0.4 (FF, own final report)
+     - 0
+     - 2
+     - 9,250 (tree stage)
+     - fifth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
 figures of P4, P6, T4, P7, T5, P8 and P11 are their sign-off runs'. T6's tree

@@ -21,12 +21,14 @@ runs/afft_tile_final.png.
 **SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT,
 port skew 22.0 ps, IR drop 0.487%, DRC and LVS clean), and `signoff run
 --release` passes on it too. The tile is not: run T7's sign-off (commit
-321e188, with P11's views) leaves setup -13.8 ps at SS on `out_tready` into
+321e188, with P11's views) says **SIGNOFF FAIL** (24 checks pass; routing
+and LVS fail, and slack, clocks and electrical are open on the pending
+list). It leaves setup -13.8 ps at SS on `out_tready` into
 a spare clock gate's enable, clock slew 110.6 ps at TT on 7 register clock
 pins of the output FIFO, data slew up to 0.327 ns at FF on 21 pins, and
 one M6 short where the tile's wire enters a partition pin (`res_data[30]`
-of `u_coset0`), which fails LVS and routing; its IR drop now passes (1.5%
-per rail, VDDA included). Flat across both levels (T7 with P11) the clock
+of `u_coset0`), which fails LVS and routing; DRC passes, and its IR drop now passes
+(0.945% VDD, 0.944% VSS, 0.756% VDDA against 1.5%, own per-rail check). Flat across both levels (T7 with P11) the clock
 spans 481.7 to 635.1 ps at SS (skew 153.4 ps) against 595 and 100 ps, and
 flat timing misses setup by 19.4 ps and hold by 9.3 ps at SS; FF passes.
 Each miss is on signoff/pending with its cause. The last tile sign-off
@@ -53,7 +55,7 @@ insertion from the two sign-off extractions).
 | data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile 0.327 ns at FF on 21 pins after its ECO stage's whole reroute, port buffers met (T7 sign-off) | open at the tile |
 | router markers, DRC, LVS | none | P11: 0 markers, DRC and LVS pass; T7: 2 markers, both one M6 short at `u_coset0`'s pin `res_data[30]` (routing and LVS fail) | open at the tile |
 | SLVT share | at most 35% | 110 of 208,279 cells flat, 0.1% (P11 and T7, own check) | met |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); the tile's sign-off ir check passes on every rail, VDDA included (T7) | met |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); tile 0.945% VDD, 0.944% VSS, 0.756% VDDA (T7 sign-off ir passes; per rail from `make own-ir`) | met |
 | partition utilization | 48% final (47.5% to 48.5%) | 47.95% of the rows (P11 final layout, own check) | met |
 | outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P11 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 | met |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
