@@ -307,23 +307,31 @@ proc full_route {} {
   }
   global_route -end_incremental -allow_congestion
   file delete $::build_dir/eco_drc.rpt
-  tee -file $::build_dir/eco_full_route.log [list detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 \
-    -or_k 1 -droute_end_iter $::iterations -verbose 1]
-  set left 0
-  if {[file exists $::build_dir/eco_drc.rpt]} {
-    set left [llength [read_markers $::build_dir/eco_drc.rpt]]
-  }
+  tee -file $::build_dir/eco_full_route.log [router_command]
+  set left [markers_left]
   report_line "ECO $count nets routed again whole, $left router markers left"
   return $left
+}
+
+# The router's call, one list for the incremental and the whole route.
+proc router_command {} {
+  return [list detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 -or_k 1 \
+            -droute_end_iter $::iterations -verbose 1]
+}
+
+# The markers that the last route left, none if it wrote no report.
+proc markers_left {} {
+  if {![file exists $::build_dir/eco_drc.rpt]} {
+    return 0
+  }
+  return [llength [read_markers $::build_dir/eco_drc.rpt]]
 }
 
 proc incremental_route {nets} {
   set route_log $::build_dir/eco_route.log
   for {set attempt 0} {1} {incr attempt} {
     file delete $::build_dir/eco_drc.rpt
-    set route_command [list detailed_route -output_drc $::build_dir/eco_drc.rpt -or_seed 1 -or_k 1 \
-                         -droute_end_iter $::iterations -verbose 1]
-    if {![catch {tee -file $route_log $route_command} message]} {
+    if {![catch {tee -file $route_log [router_command]} message]} {
       break
     }
     set stream [open $route_log]
@@ -351,11 +359,7 @@ proc incremental_route {nets} {
     global_route -end_incremental -allow_congestion
     report_line "ECO $pin_name had no access point: the nets of $inst_name are routed again"
   }
-  set markers {}
-  if {[file exists $::build_dir/eco_drc.rpt]} {
-    set markers [read_markers $::build_dir/eco_drc.rpt]
-  }
-  set left [llength $markers]
+  set left [markers_left]
   report_line "ECO [dict size $nets] nets rerouted, $left router markers left"
   return $left
 }
