@@ -303,7 +303,7 @@ hundreds to thousands of new cells against locked neighbours; the stage now
 keeps a free site on either side of every cell that it moves (commit
 bdcf87f).
 
-Pictures: runs/afft_coset_final.png (P8, routed), runs/afft_coset_p10_final.png
+Pictures: runs/afft_coset_p8_final.png (P8, routed), runs/afft_coset_p10_final.png
 (P10, after its ECO stage), runs/afft_tile_place.png and
 runs/afft_tile_route.png (T6, placed and routed).
 

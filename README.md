@@ -13,9 +13,11 @@ voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 
 The picture is the finished partition of run P11 (flow at commit 7a827e5,
 ECO stage at 265b4b2), which signs off: the register files along the west
-edge and the pin band on the east edge, at 47.95% of its rows. The routed
-tile of run T6 is in runs/afft_tile_route.png and T5's finished tile in
-runs/afft_tile_final.png.
+edge and the pin band on the east edge, at 47.95% of its rows. T7's finished
+tile (not signed off) is in runs/afft_tile_final.png, the routed tile of
+run T6 in runs/afft_tile_route.png, P8's routed partition in
+runs/afft_coset_p8_final.png and T5's finished tile in
+runs/afft_tile_t5_final.png.
 
 **Status: the design is not signed off.** The partition is: run P11 says
 **SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT,
