@@ -36,7 +36,7 @@ flat timing misses setup by 19.4 ps and hold by 9.3 ps at SS; FF passes.
 Each miss is on signoff/pending with its cause. The last tile sign-off
 before this pass is T5 (SIGNOFF OPEN, commit 9d1d71a). What changed in this
 pass and why is in runs/fifth_pass.rst. CI (`make test` on a fresh clone
-with an empty HOME) passed at commit 86b7757.
+with an empty HOME) passed at commit 5b4b63d.
 
 ## Targets
 
