@@ -209,7 +209,7 @@ $(TILE)/floorplan.stamp: $(COMMON_TCL) $(TCL)/tile_floorplan.tcl $(TCL)/scan_swa
 $(TILE)/floorplan.odb: $(TILE)/floorplan.stamp
 	$(call run_stage,afft_tile,floorplan,tile_floorplan.tcl,$(TILE_ENV))
 
-$(TILE)/pdn.stamp: $(COMMON_TCL) $(TCL)/tile_pdn.tcl $(TILE)/floorplan.stamp FORCE
+$(TILE)/pdn.stamp: $(COMMON_TCL) $(TCL)/tile_pdn.tcl $(TCL)/tile_blockages.tcl $(TILE)/floorplan.stamp FORCE
 	$(hash_inputs)
 $(TILE)/pdn.odb: $(TILE)/pdn.stamp $(TILE)/floorplan.odb
 	$(call run_stage,afft_tile,pdn,tile_pdn.tcl,$(TILE_ENV))
@@ -234,7 +234,8 @@ gds-afft_tile: $(TILE)/final.gds
 
 COSET_INSERTION_REPORT = $(COSET)/$(if $(filter final,$(COSET_VIEW_SOURCE)),final,$(if $(filter groute,$(COSET_VIEW_SOURCE)),groute,cts))_report.txt
 
-$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/afft_tile_tree.tcl $(TCL)/tile_trunk.tcl $(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
+$(TILE)/cts.stamp: $(COMMON_TCL) $(TCL)/cts.tcl $(TCL)/afft_tile_tree.tcl $(TCL)/clock_leaves.tcl $(TCL)/tile_trunk.tcl \
+		$(TCL)/stage_reports.tcl $(TCL)/stage_timing.tcl \
 		constraints/afft_tile.func.sdc constraints/afft_tile.shift.sdc $(TILE)/place.stamp $(COSET_INSERTION_REPORT) FORCE
 	$(hash_inputs)
 $(TILE)/cts.odb: $(TILE)/cts.stamp $(TILE)/place.odb
@@ -263,6 +264,7 @@ $(TILE)/route.odb: $(TILE)/route.stamp $(TILE)/groute.odb
 
 # ECO on the routed database, as for the partition.
 $(TILE)/eco.stamp: $(COMMON_TCL) $(TCL)/eco.tcl $(TCL)/eco_extract.tcl $(TCL)/stage_reports.tcl \
+		$(TCL)/clock_leaves.tcl $(TCL)/tile_blockages.tcl \
 		$(TILE)/route.stamp FORCE
 	$(hash_inputs)
 $(TILE)/eco.odb: $(TILE)/eco.stamp $(TILE)/route.odb

@@ -4,6 +4,7 @@
 # leaves are smaller and tighter than the partition's.
 set cluster_size 16
 set cluster_diameter 25
+source [file dirname [info script]]/clock_leaves.tcl
 
 # CLOCK TREE WALK
 # Every flop clock pin below the clock port, with the nearest clock gate above
@@ -148,6 +149,15 @@ proc group_means {groups sta_pins} {
 
 proc balance_register_tree {port_net} {
   global flop_pins
+  # Far sinks go to a nearer leaf of their clock source first
+  # (flow/tcl/clock_leaves.tcl), so that the balance sees the leaves as they
+  # stay. The leaves that gave or took a sink have their buffers moved to
+  # their flops' centre again.
+  estimate_parasitics -placement
+  if {[regroup_far_sinks 15.0]} {
+    centre_leaf_buffers 10.0
+    detailed_placement
+  }
   buffer_gate_outputs $port_net
   set sta_pins [dict create]
   foreach pin $flop_pins {

@@ -42,6 +42,41 @@ proc read_hold_ends {database} {
   return [list [lindex $lines 0 1] [lrange $lines 1 end]]
 }
 
+# Setup of the functional mode at the slow corner alone, in a session of its
+# own on the extracted database: the worst slack, then each endpoint under
+# the margin with its slack.
+proc setup_view {database} {
+  set ::env(EXTRACT_DATABASE) $database
+  set ::env(SETUP_TARGET) $::setup_margin
+  exec env CORNERS=slow EXTRACT_CHECK=setup [info nameofexecutable] -no_init -exit $::script_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  set stream [open $::build_dir/${database}_setup.txt]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  return [list [lindex $lines 0 1] [lrange $lines 1 end]]
+}
+proc read_setup_ends {database} {
+  return $::setup_view($database)
+}
+
+# How much this session's setup slack exceeds the slow corner's alone on the
+# endpoints that the setup view lists, at most setup_offset_limit.
+proc setup_offset {database tag} {
+  lassign [read_setup_ends $database] worst ends
+  set offset 0.0
+  foreach end $ends {
+    lassign $end name slack
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports $name]
+    }
+    set offset [expr {max($offset, [get_property $object slack_max] - $slack)}]
+  }
+  set offset [expr {min($offset, $::setup_offset_limit)}]
+  report_line [format "%s: %d setup endpoints under %d ps at the slow corner alone, worst %s ps; setup margin raised by %.1f ps" \
+    $tag [llength $ends] $::setup_margin $worst $offset]
+  return $offset
+}
+
 proc read_routed_parasitics {database} {
   estimate_parasitics -placement
   foreach corner $::corners {
@@ -59,6 +94,8 @@ set clock_slew_limit 60
 set hold_target 8
 set hold_margin 10
 set setup_margin 10
+# Round 2 raises the setup margin by at most this much (see there).
+set setup_offset_limit 40.0
 
 proc slew_violators {} {
   set file_name $::build_dir/eco_slew.rpt
@@ -98,6 +135,10 @@ proc report_checks_summary {tag database} {
   lassign [read_hold_ends $database] worst ends
   report_line [format "%s hold at the fast corner alone %.1f ps, %d endpoints under %d ps" $tag $worst \
     [llength $ends] $::hold_target]
+  set ::setup_view($database) [setup_view $database]
+  lassign $::setup_view($database) worst ends
+  report_line [format "%s setup at the slow corner alone %.1f ps, %d endpoints under %d ps" $tag $worst \
+    [llength $ends] $::setup_margin]
   set worst 0.0
   foreach pin $::register_clock_pins {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -379,8 +420,12 @@ set marker_limit 100
 set whole_route_nets 2000
 
 # ROUND 1: SLEW, HOLD AND MARKERS
+# The setup margin is raised by the difference between this session and the
+# slow corner alone on the endpoints under the margin there, measured before
+# any edit (setup_offset).
 set placed [open_round]
 read_routed_parasitics route
+set offset [setup_offset route "ECO round 1"]
 
 # GROUPS OF PINS
 # Pins are split into compact groups by halving the longer side of their box.
@@ -421,10 +466,29 @@ proc centre {points} {
 # in the tree.
 # The tile's tree is built for the slew limit with small leaves, and there
 # the copies loaded the leaves' parents up to 290 ps (run T5), so the tile's
-# clock buffers stay where the tree put them.
+# clock buffers stay where the tree put them. A tile leaf that misses the
+# limit has its far sinks moved to a nearer leaf of their clock source
+# instead (flow/tcl/clock_leaves.tcl), as the tree stage does for every leaf.
 set clock_group_sinks 16
 set clock_nets [dict create]
 set moved_cells [dict create]
+if {$level eq "afft_tile"} {
+  source $script_dir/clock_leaves.tcl
+  set leaf_names {}
+  foreach pin [clock_slew_violators] {
+    lappend leaf_names [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+  }
+  if {[llength $leaf_names] && [regroup_far_sinks 15.0 [lsort -unique $leaf_names]]} {
+    foreach name $::regrouped_buffers {
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} {
+        error "the timer finds no clock buffer $name"
+      }
+      dict set moved_cells $name $cell
+    }
+    report_line "ECO far sinks of [llength [lsort -unique $leaf_names]] clock leaves moved, [llength $::regrouped_buffers] leaves changed"
+  }
+}
 foreach pin [expr {$level eq "afft_tile" ? {} : [clock_slew_violators]}] {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
@@ -485,74 +549,84 @@ if {[dict size $moved_cells]} {
 # and each group gets a buffer at its centre. New nets get names of their
 # own: a SPEF reader takes a name that a net shares with an instance for the
 # instance, and leaves the net unannotated.
+# Returns the number of repeaters added.
 set repeater_cell BUFx4_ASAP7_75t_L
 set group_loads 12
-set data_nets [dict create]
-set clock_repeaters {}
-foreach name [slew_violators] {
-  set object [get_pins -quiet $name]
-  if {$object eq ""} {
-    set object [get_ports $name]
+proc repair_slew_violators {} {
+  global dbu repeater_cell group_loads
+  set added 0
+  set data_nets [dict create]
+  set clock_repeaters {}
+  foreach name [slew_violators] {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports $name]
+    }
+    # On a clock network, only a buffer's input gets a repeater, a clock
+    # buffer halfway along its wire. It delays that branch alone, by about
+    # 20 ps. Other clock pins keep their tree.
+    if {[llength [get_property $object clocks]]} {
+      if {[get_property $object direction] eq "input" && [get_property [get_cells -quiet -of_objects $object] is_buffer] == 1} {
+        lappend clock_repeaters $object
+      } else {
+        report_line "ECO $name is on a clock network and gets no repeater"
+      }
+      continue
+    }
+    set net [get_nets -of_objects $object]
+    dict set data_nets [get_full_name $net] $net
   }
-  # On a clock network, only a buffer's input gets a repeater, a clock
-  # buffer halfway along its wire. It delays that branch alone, by about
-  # 20 ps. Other clock pins keep their tree.
-  if {[llength [get_property $object clocks]]} {
-    if {[get_property $object direction] eq "input" && [get_property [get_cells -quiet -of_objects $object] is_buffer] == 1} {
-      lappend clock_repeaters $object
+
+  foreach pin $clock_repeaters {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    lassign [lrange [pin_point $driver] 1 2] driver_x driver_y
+    lassign [lrange [pin_point $pin] 1 2] load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
+    incr added
+    report_line [format "ECO clock repeater for %s at (%.1f, %.1f) um" [get_full_name $pin] $x $y]
+  }
+
+  dict for {name net} $data_nets {
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {pin_point $pin}]
+    if {[llength $loads] > $group_loads} {
+      set groups [split_loads $loads $group_loads]
+      foreach group $groups {
+        insert_buffer -load_pins [lmap point $group {lindex $point 0}] -buffer_cell $repeater_cell \
+          -location [centre $group] -buffer_name eco_split -net_name eco_split_net
+        incr added
+      }
+      report_line "ECO [llength $loads] loads of $name split into [llength $groups] buffered groups"
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers]} {
+      set source [lrange [pin_point [lindex $drivers 0]] 1 2]
     } else {
-      report_line "ECO $name is on a clock network and gets no repeater"
+      set box [[sta::sta_to_db_port [get_ports -of_objects $net]] getBBox]
+      set source [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
-    continue
-  }
-  set net [get_nets -of_objects $object]
-  dict set data_nets [get_full_name $net] $net
-}
-
-foreach pin $clock_repeaters {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-  lassign [lrange [pin_point $driver] 1 2] driver_x driver_y
-  lassign [lrange [pin_point $pin] 1 2] load_x load_y
-  set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-  insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name eco_clock_repeater -net_name eco_clock_repeater_net
-  report_line [format "ECO clock repeater for %s at (%.1f, %.1f) um" [get_full_name $pin] $x $y]
-}
-
-dict for {name net} $data_nets {
-  set loads [lmap pin [get_pins -of_objects $net -filter "direction==input"] {pin_point $pin}]
-  if {[llength $loads] > $group_loads} {
-    set groups [split_loads $loads $group_loads]
-    foreach group $groups {
-      insert_buffer -load_pins [lmap point $group {lindex $point 0}] -buffer_cell $repeater_cell \
-        -location [centre $group] -buffer_name eco_split -net_name eco_split_net
+    foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
+      set box [[sta::sta_to_db_port $port] getBBox]
+      lappend loads [list $port [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
-    report_line "ECO [llength $loads] loads of $name split into [llength $groups] buffered groups"
-    continue
+    if {![llength $loads]} {
+      report_line "ECO $name has no load and gets no repeater"
+      continue
+    }
+    lassign [centre $loads] x y
+    set x [expr {([lindex $source 0] / $dbu + $x) / 2.0}]
+    set y [expr {([lindex $source 1] / $dbu + $y) / 2.0}]
+    insert_buffer -net $net -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net
+    incr added
+    report_line [format "ECO repeater on %s at (%.1f, %.1f) um" $name $x $y]
   }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $drivers]} {
-    set source [lrange [pin_point [lindex $drivers 0]] 1 2]
-  } else {
-    set box [[sta::sta_to_db_port [get_ports -of_objects $net]] getBBox]
-    set source [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  }
-  foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
-    set box [[sta::sta_to_db_port $port] getBBox]
-    lappend loads [list $port [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-  }
-  if {![llength $loads]} {
-    report_line "ECO $name has no load and gets no repeater"
-    continue
-  }
-  lassign [centre $loads] x y
-  set x [expr {([lindex $source 0] / $dbu + $x) / 2.0}]
-  set y [expr {([lindex $source 1] / $dbu + $y) / 2.0}]
-  insert_buffer -net $net -buffer_cell $repeater_cell -location [list $x $y] \
-    -buffer_name eco_repeater -net_name eco_repeater_net
-  report_line [format "ECO repeater on %s at (%.1f, %.1f) um" $name $x $y]
+  return $added
 }
+repair_slew_violators
 
 # PORT BUFFERS
 # Sign-off wants a buffer or an inverter between each port and the logic,
@@ -610,8 +684,19 @@ repair_timing -hold -hold_margin $hold_margin
 # Port buffers and hold buffers lengthen the port paths, whose budgets leave
 # little room, so setup is repaired after them. Buffers are kept, the port
 # buffers among them.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -repair_tns 100
+repair_timing -setup -setup_margin [expr {$setup_margin + $offset}] -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 set nets [legalize_round $placed]
+
+# A tile database routed before M7 was obstructed over the partitions gets
+# the obstruction here (flow/tcl/tile_blockages.tcl), and its nets on M7 over
+# a partition are routed again.
+if {$level eq "afft_tile"} {
+  source $script_dir/tile_blockages.tcl
+  set added [block_partition_tops]
+  set over [nets_over_partitions]
+  report_line "ECO $added M7 obstructions added over the partitions, [dict size $over] nets on M7 over a partition"
+  set nets [dict merge $nets $over]
+}
 
 set markers_file $build_dir/route_drc.rpt
 if {![file exists $markers_file]} {
@@ -665,21 +750,30 @@ if {$after > $before} {
   read_routed_parasitics eco
   report_checks_summary "ECO round 1" eco
 
-  # ROUND 2: HOLD AT THE FAST CORNER
+  # ROUND 2: HOLD, SLEW AND SETUP ON THE ROUTED ROUND 1
   # Rerouting moves hold by a few ps, the moved clock buffers were estimated,
   # and this session times the ports against a register chosen for both
-  # corners, so hold is judged again in a session of the fast corner alone.
-  # Each endpoint under the target gets delay buffers at its pin, enough to
-  # reach the margin, where its setup slack can pay for them. A BUFx2 adds
-  # about 12 ps there and costs at most 30 ps at the slow corner. The round
-  # stands only if it leaves no more markers than the first.
+  # corners, so hold is judged again in a session of the fast corner alone,
+  # and setup in one of the slow corner alone, as sign-off judges them.
+  # Each hold endpoint under the target gets delay buffers at its pin, enough
+  # to reach the margin, where its setup slack can pay for them. A BUFx2 adds
+  # about 12 ps there and costs at most 30 ps at the slow corner. Round 1's
+  # whole reroute left new slew misses (21 pins on one net of 136 loads,
+  # run T7), and setup at the slow corner alone read 25 ps under this
+  # session's figure on a port path (out_tready), so data slew and setup are
+  # repaired here as in round 1, setup with the margin raised by the largest
+  # difference between the two sessions on the endpoints under the margin.
+  # The round stands only if it leaves no more markers than the first.
   set hold_cell BUFx2_ASAP7_75t_R
   set hold_buffer_delay 10
   set hold_buffer_setup 30
   lassign [read_hold_ends eco] worst ends
-  if {[llength $ends]} {
+  lassign [read_setup_ends eco] setup_worst setup_ends
+  set slew_names [slew_violators]
+  if {[llength $ends] || [llength $setup_ends] || [llength $slew_names]} {
     set placed [open_round]
     read_routed_parasitics eco
+    set offset [setup_offset eco "ECO round 2"]
     foreach end $ends {
       lassign $end name slack
       set pin [get_pins $name]
@@ -692,6 +786,10 @@ if {$after > $before} {
         insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name eco_hold -net_name eco_hold_net
       }
       report_line "ECO $buffers hold buffers at $name, which had $slack ps"
+    }
+    report_line "ECO round 2: [repair_slew_violators] repeaters for data slew"
+    if {[llength $setup_ends]} {
+      repair_timing -setup -setup_margin [expr {$setup_margin + $offset}] -skip_buffer_removal -skip_gate_cloning -repair_tns 100
     }
     set nets [legalize_round $placed]
     set left [route_round $nets $after]

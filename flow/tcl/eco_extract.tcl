@@ -1,16 +1,22 @@
 set database $::env(EXTRACT_DATABASE)
+set check [expr {[info exists ::env(EXTRACT_CHECK)] ? $::env(EXTRACT_CHECK) : "hold"}]
 read_db $::env(BUILD_DIR)/$database.odb
 source [file dirname [info script]]/setup.tcl
 source $platform_dir/setRC.tcl
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$database.spef
+# The hold session extracts; the setup session reads what it wrote.
+if {$check eq "hold"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$database.spef
+} elseif {$check ne "setup"} {
+  error "EXTRACT_CHECK is hold or setup, not $check"
+}
 
-# HOLD AT THE FAST CORNER
+# HOLD AT THE FAST CORNER, SETUP AT THE SLOW ONE
 # Port budgets count from the register nearest the mean clock arrival, and a
-# session of the fast corner alone finds the same register as sign-off does.
+# session of one corner alone finds the same register as sign-off does.
 # The functional mode is read as written, and its hold paths include those of
 # the shift mode. The worst slack comes first, then every endpoint under the
 # target.
@@ -18,9 +24,16 @@ read_spef $build_dir/$database.spef
 set ::env(SDC_FREE_TEST) 0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set stream [open $build_dir/${database}_hold.txt w]
-puts $stream "worst [sta::format_time [sta::worst_slack_cmd min] 3]"
-foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_TARGET)] {
+if {$check eq "hold"} {
+  set stream [open $build_dir/${database}_hold.txt w]
+  puts $stream "worst [sta::format_time [sta::worst_slack_cmd min] 3]"
+  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(HOLD_TARGET)]
+} else {
+  set stream [open $build_dir/${database}_setup.txt w]
+  puts $stream "worst [sta::format_time [sta::worst_slack_cmd max] 3]"
+  set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(SETUP_TARGET)]
+}
+foreach end $ends {
   puts $stream "[get_full_name [$end pin]] [sta::format_time [$end slack] 3]"
 }
 close $stream

@@ -261,5 +261,10 @@ dict for {net points} $sources {
   puts "PDN   $net [dict get $pads $net] pads, [llength $points] points"
 }
 
+# M7 over the partitions is kept from signal routing, once the grid is built
+# (flow/tcl/tile_blockages.tcl).
+source [file dirname [info script]]/tile_blockages.tcl
+puts "PDN [block_partition_tops] M7 routing obstructions over the partitions"
+
 write_db $build_dir/pdn.odb
 stage_done pdn
