@@ -43,10 +43,13 @@ proc regroup_far_sinks {far_um {only {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set far [expr {$far_um * $dbu}]
-  # A leaf takes at most this many sinks, and arrivals within this window
-  # count as the same depth.
+  # A leaf takes at most this many sinks, and leaves whose earliest sinks
+  # lie within this window count as the same depth. In run T7 the leaves of
+  # one gate spread over 26 ps once routed, and the far flop's nearest other
+  # leaf was 18.5 ps earlier than its own, against 38 ps that its own wire
+  # added.
   set max_sinks 24
-  set window 15.0
+  set window 25.0
 
   # Leaves: nets that a buffer drives and only flop clock pins load
   set sinks [dict create]
