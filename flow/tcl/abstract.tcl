@@ -20,19 +20,43 @@ switch $source {
 }
 read_sdc $::env(SDC)
 
+# BUDGETS
+# The port budgets that the level was closed to go beside its views.
+file mkdir $::env(VIEWS_DIR)
+if {[lindex $corners 0] eq "slow"} {
+  write_sdc $::env(VIEWS_DIR)/${level}_budgets.sdc
+}
+
+# OUTPUT LOADS
+# The SDC's 10 fF output load stays in the nets' reduced parasitics, which
+# the SDC's own timing (the mean clock arrival) caches, and the model writer
+# then put the driver's delay into that load into every clock-to-output arc
+# on top of the load table: +51 ps at SS and +25 ps at FF on the partition's
+# result outputs (views of run P11), so the tile read their hold 64.5 ps
+# better than flat timing. The load goes, and the parasitics are read again.
+set_load 0 [all_outputs]
+switch $source {
+  final {
+    read_spef $build_dir/abstract_$corners.spef
+  }
+  groute {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
+
 # TIMING VIEW
 # One corner per session: with several loaded, every view takes the slow
 # clock-to-output. The SDC is read without input drivers, which the model
 # writer would otherwise fold into every arc.
 set corner [lindex $corners 0]
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEWS_DIR)/${level}_$corner.lib
 
-# PHYSICAL VIEW AND BUDGETS
-# The port budgets that the level was closed to go beside its views.
+# PHYSICAL VIEW
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$level.lef
-  write_sdc $::env(VIEWS_DIR)/${level}_budgets.sdc
 }
 stage_done abstract_$corner
