@@ -30,13 +30,13 @@ read_sdc $::env(SDC)
 proc extract_database {database} {
   set ::env(EXTRACT_DATABASE) $database
   set ::env(HOLD_TARGET) $::hold_target
-  exec env CORNERS=fast [info nameofexecutable] -no_init -exit $::script_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  exec env CORNERS=fast PARTITION_HOLD_EXTRA=[dict get $::partition_hold_extra fast] [info nameofexecutable] -no_init -exit $::script_dir/eco_extract.tcl >@ stdout 2>@ stderr
 }
 
 # The worst hold slack at the fast corner, and each endpoint under the
 # target with its slack.
-proc read_hold_ends {database} {
-  set stream [open $::build_dir/${database}_hold.txt]
+proc read_hold_ends {database {corner fast}} {
+  set stream [open $::build_dir/${database}_[expr {$corner eq "fast" ? "hold" : "hold_slow"}].txt]
   set lines [split [string trim [read $stream]] \n]
   close $stream
   return [list [lindex $lines 0 1] [lrange $lines 1 end]]
@@ -48,7 +48,8 @@ proc read_hold_ends {database} {
 proc setup_view {database} {
   set ::env(EXTRACT_DATABASE) $database
   set ::env(SETUP_TARGET) $::setup_margin
-  exec env CORNERS=slow EXTRACT_CHECK=setup [info nameofexecutable] -no_init -exit $::script_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  set ::env(HOLD_TARGET) $::hold_target
+  exec env CORNERS=slow EXTRACT_CHECK=setup PARTITION_HOLD_EXTRA=[dict get $::partition_hold_extra slow] [info nameofexecutable] -no_init -exit $::script_dir/eco_extract.tcl >@ stdout 2>@ stderr
   set stream [open $::build_dir/${database}_setup.txt]
   set lines [split [string trim [read $stream]] \n]
   close $stream
@@ -93,6 +94,12 @@ proc read_routed_parasitics {database} {
 set clock_slew_limit 60
 set hold_target 8
 set hold_margin 10
+# The partition's timing view gives each output its late delay alone, so the
+# tile alone reads hold on paths from a partition output better than flat
+# timing does: by 15.2 to 21.5 ps at SS and 6.6 to 9.2 ps at FF on the 512
+# result endpoints (P11's views without the output load, T7's layout). Those
+# paths are held to the target plus this much, at each corner alone.
+set partition_hold_extra {fast 10 slow 22}
 set setup_margin 10
 # Round 2 raises the setup margin by at most this much (see there).
 set setup_offset_limit 40.0
@@ -133,12 +140,15 @@ proc clock_slew_violators {} {
 proc report_checks_summary {tag database} {
   report_slack $::report "$tag, both corners, free test inputs:"
   lassign [read_hold_ends $database] worst ends
-  report_line [format "%s hold at the fast corner alone %.1f ps, %d endpoints under %d ps" $tag $worst \
-    [llength $ends] $::hold_target]
+  report_line [format "%s hold at the fast corner alone %.1f ps, %d endpoints under %d ps or their partition target" \
+    $tag $worst [llength $ends] $::hold_target]
   set ::setup_view($database) [setup_view $database]
   lassign $::setup_view($database) worst ends
   report_line [format "%s setup at the slow corner alone %.1f ps, %d endpoints under %d ps" $tag $worst \
     [llength $ends] $::setup_margin]
+  lassign [read_hold_ends $database slow] worst ends
+  report_line [format "%s hold at the slow corner alone %.1f ps, %d endpoints under %d ps or their partition target" \
+    $tag $worst [llength $ends] $::hold_target]
   set worst 0.0
   foreach pin $::register_clock_pins {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -753,11 +763,13 @@ if {$after > $before} {
   # ROUND 2: HOLD, SLEW AND SETUP ON THE ROUTED ROUND 1
   # Rerouting moves hold by a few ps, the moved clock buffers were estimated,
   # and this session times the ports against a register chosen for both
-  # corners, so hold is judged again in a session of the fast corner alone,
-  # and setup in one of the slow corner alone, as sign-off judges them.
-  # Each hold endpoint under the target gets delay buffers at its pin, enough
-  # to reach the margin, where its setup slack can pay for them. A BUFx2 adds
-  # about 12 ps there and costs at most 30 ps at the slow corner. Round 1's
+  # corners, so hold is judged again in a session of each corner alone, and
+  # setup in one of the slow corner alone, as sign-off judges them. Each
+  # hold endpoint under its target gets delay buffers at its pin, enough to
+  # reach the margin, where its setup slack can pay for them. A BUFx2 adds
+  # about 12 ps at the fast corner and 20 ps at the slow one, and costs at
+  # most 30 ps of setup; an endpoint under its target at both corners gets
+  # the larger count. Round 1's
   # whole reroute left new slew misses (21 pins on one net of 136 loads,
   # run T7), and setup at the slow corner alone read 25 ps under this
   # session's figure on a port path (out_tready), so data slew and setup are
@@ -765,19 +777,32 @@ if {$after > $before} {
   # difference between the two sessions on the endpoints under the margin.
   # The round stands only if it leaves no more markers than the first.
   set hold_cell BUFx2_ASAP7_75t_R
-  set hold_buffer_delay 10
+  set hold_buffer_delay {fast 10 slow 20}
   set hold_buffer_setup 30
-  lassign [read_hold_ends eco] worst ends
+  set hold_ends [dict create]
+  foreach corner {fast slow} {
+    lassign [read_hold_ends eco $corner] worst ends
+    foreach end $ends {
+      lassign $end name slack extra
+      set count [expr {int(ceil(($hold_margin + $extra - $slack) / [dict get $hold_buffer_delay $corner]))}]
+      if {![dict exists $hold_ends $name] || [lindex [dict get $hold_ends $name] 0] < $count} {
+        dict set hold_ends $name [list $count $slack $corner]
+      }
+    }
+  }
   lassign [read_setup_ends eco] setup_worst setup_ends
   set slew_names [slew_violators]
-  if {[llength $ends] || [llength $setup_ends] || [llength $slew_names]} {
+  if {[dict size $hold_ends] || [llength $setup_ends] || [llength $slew_names]} {
     set placed [open_round]
     read_routed_parasitics eco
     set offset [setup_offset eco "ECO round 2"]
-    foreach end $ends {
-      lassign $end name slack
-      set pin [get_pins $name]
-      set buffers [expr {int(ceil(($hold_margin - $slack) / $hold_buffer_delay))}]
+    dict for {name entry} $hold_ends {
+      lassign $entry buffers slack corner
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        report_line "ECO $name is no pin and gets no hold buffer"
+        continue
+      }
       if {[get_property $pin slack_max] < $buffers * $hold_buffer_setup} {
         report_line "ECO $name keeps $slack ps of hold, since its setup slack can't pay for $buffers buffers"
         continue
@@ -785,7 +810,7 @@ if {$after > $before} {
       for {set i 0} {$i < $buffers} {incr i} {
         insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name eco_hold -net_name eco_hold_net
       }
-      report_line "ECO $buffers hold buffers at $name, which had $slack ps"
+      report_line "ECO $buffers hold buffers at $name, which had $slack ps at the $corner corner"
     }
     report_line "ECO round 2: [repair_slew_violators] repeaters for data slew"
     if {[llength $setup_ends]} {
