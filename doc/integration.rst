@@ -58,6 +58,14 @@ Views
 - The SRAM and register file Liberty views of the kit are typical only. Every
   timing arc of the tile and partition Liberty views that runs through an
   SRAM is therefore an estimate, and carries a 10% derate.
+- The Liberty views are written with no load on the outputs, so each
+  clock-to-output arc holds the level's own delay and its load table the
+  load that the user adds. Each arc holds the late delay only, because
+  Liberty keeps one table an arc. Hold on a path that leaves a partition
+  output therefore reads better at the tile than flat: by up to 21.5 ps at
+  SS and 9.2 ps at FF on the result outputs (runs T7 and P11). The tile's
+  ECO stage holds those paths to a target raised by 22 and 10 ps, and flat
+  timing is the check.
 - The SDC files source the sign-off command's ``sdc.tcl``, whose
   ``at_mean_arrival`` gives the mean register clock arrival from which every
   port budget counts.

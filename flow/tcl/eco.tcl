@@ -474,18 +474,22 @@ proc centre {points} {
 # into groups: the first stays on the buffer, and each other gets a copy of
 # the buffer fed from the same parent net, so that every sink keeps its depth
 # in the tree.
-# The tile's tree is built for the slew limit with small leaves, and there
-# the copies loaded the leaves' parents up to 290 ps (run T5), so the tile's
-# clock buffers stay where the tree put them. A tile leaf that misses the
-# limit has its far sinks moved to a nearer leaf of their clock source
-# instead (flow/tcl/clock_leaves.tcl), as the tree stage does for every leaf.
-set clock_group_sinks 16
+# At the tile, copies on every leaf over the limit loaded the leaves'
+# parents up to 290 ps (run T5). There a leaf that misses the limit first has
+# its far sinks moved to a nearer leaf of their clock source
+# (flow/tcl/clock_leaves.tcl), as the tree stage does for every leaf, and
+# only a leaf that still holds more than 8 sinks is split, into groups of 8.
+# In runs T8 and T9 those were one or two of the Taylor group's leaves, 14
+# to 16 flops over 71 to 80 um at 62 to 85 ps of slew at SS.
+set clock_group_sinks [expr {$level eq "afft_tile" ? 8 : 16}]
 set clock_nets [dict create]
 set moved_cells [dict create]
+set split_pins [clock_slew_violators]
+set ::regrouped_buffers {}
 if {$level eq "afft_tile"} {
   source $script_dir/clock_leaves.tcl
   set leaf_names {}
-  foreach pin [clock_slew_violators] {
+  foreach pin $split_pins {
     lappend leaf_names [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   }
   if {[llength $leaf_names] && [regroup_far_sinks 15.0 [lsort -unique $leaf_names]]} {
@@ -499,11 +503,18 @@ if {$level eq "afft_tile"} {
     report_line "ECO far sinks of [llength [lsort -unique $leaf_names]] clock leaves moved, [llength $::regrouped_buffers] leaves changed"
   }
 }
-foreach pin [expr {$level eq "afft_tile" ? {} : [clock_slew_violators]}] {
+foreach pin $split_pins {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
   set cell [get_cells -of_objects $driver]
-  if {[llength $driver] == 1 && [get_property $cell is_buffer]} {
+  if {$level eq "afft_tile" && ([llength [get_pins -of_objects $net -filter "direction==input"]] <= $clock_group_sinks ||
+                                [[sta::sta_to_db_inst $cell] getName] in $::regrouped_buffers)} {
+    continue
+  }
+  if {[get_property $cell is_buffer]} {
     dict set clock_nets [get_full_name $net] [list $net $cell]
   }
 }
