@@ -12,8 +12,9 @@
 # far_um: a sink farther than this from its leaf buffer is far.
 # only: names of the leaf nets whose far sinks may move; empty for all.
 # Returns the number of sinks moved, and leaves the names of the buffers that
-# drive the leaves changed in ::regrouped_buffers. Needs the timer with
-# parasitics estimated or read.
+# drive the leaves changed in ::regrouped_buffers, and of those that took a
+# sink in ::regrouped_targets. Needs the timer with parasitics estimated or
+# read.
 
 # The first cell above a clock net that is not a buffer, or the port.
 proc clock_leaf_source {net} {
@@ -95,6 +96,7 @@ proc regroup_far_sinks {far_um {only {}}} {
 
   set moved 0
   set ::regrouped_buffers {}
+  set ::regrouped_targets {}
   dict for {name leaf} $leaves {
     if {[llength $only] && $name ni $only} {
       continue
@@ -132,6 +134,7 @@ proc regroup_far_sinks {far_um {only {}}} {
       foreach leaf_name [list $name $best] {
         lappend ::regrouped_buffers [[[[dict get $leaves $leaf_name net] getFirstOutput] getInst] getName]
       }
+      lappend ::regrouped_targets [lindex $::regrouped_buffers end]
       dict set leaves $best count [expr {[dict get $leaves $best count] + 1}]
       dict set leaves $name count [expr {[dict get $leaves $name count] - 1}]
       puts [format "CLOCK LEAF %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
@@ -140,6 +143,7 @@ proc regroup_far_sinks {far_um {only {}}} {
     }
   }
   set ::regrouped_buffers [lsort -unique $::regrouped_buffers]
+  set ::regrouped_targets [lsort -unique $::regrouped_targets]
   puts "CLOCK LEAF $moved far sinks moved to a nearer leaf of their clock source, [dict size $leaves] leaves"
   return $moved
 }

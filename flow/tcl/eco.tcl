@@ -480,12 +480,14 @@ proc centre {points} {
 # (flow/tcl/clock_leaves.tcl), as the tree stage does for every leaf, and
 # only a leaf that still holds more than 8 sinks is split, into groups of 8.
 # In runs T8 and T9 those were one or two of the Taylor group's leaves, 14
-# to 16 flops over 71 to 80 um at 62 to 85 ps of slew at SS.
+# to 16 flops over 71 to 80 um at 62 to 85 ps of slew at SS. A leaf that
+# took a far sink is not split: it missed only through that sink.
 set clock_group_sinks [expr {$level eq "afft_tile" ? 8 : 16}]
 set clock_nets [dict create]
 set moved_cells [dict create]
 set split_pins [clock_slew_violators]
 set ::regrouped_buffers {}
+set ::regrouped_targets {}
 if {$level eq "afft_tile"} {
   source $script_dir/clock_leaves.tcl
   set leaf_names {}
@@ -511,7 +513,7 @@ foreach pin $split_pins {
   }
   set cell [get_cells -of_objects $driver]
   if {$level eq "afft_tile" && ([llength [get_pins -of_objects $net -filter "direction==input"]] <= $clock_group_sinks ||
-                                [[sta::sta_to_db_inst $cell] getName] in $::regrouped_buffers)} {
+                                [[sta::sta_to_db_inst $cell] getName] in $::regrouped_targets)} {
     continue
   }
   if {[get_property $cell is_buffer]} {
