@@ -302,11 +302,11 @@ script that covers the row once it exists, and says "planned" before that.
        wide-metal spacing and its density are watched in DRC.
      - Tile sign-off ``ir`` at 1.5% per rail, VDDA included, and ``drc``;
        partition sign-off ``ir`` at 0.5%; ``make own-ir``.
-     - open: the grid is built into T6 (M7 every 5.376 um over the
-       partitions) and reads 0.95% VDD, 0.95% VSS and 0.40% VDDA on T6's
-       routed layout by the project's own analysis; partition sign-off ir
-       passes at 0.487% in P8; tile sign-off ``ir`` and ``drc`` not yet run
-       on the new grid
+     - met: tile sign-off ``ir`` passes at 0.945% VDD, 0.944% VSS and
+       0.756% VDDA and ``drc`` passes (runs T7, T8 and T9); partition
+       sign-off ir 0.487% (P11); ``make own-ir`` passes per rail on T9. No
+       tile signal is routed over a partition: M7 is obstructed there from
+       the grid stage on (T9)
    * - F-5
      - The north partitions' clock pins were reached about 55 ps after the
        south ones, and the tile's register tree spread 196 ps (Taylor group
@@ -327,12 +327,14 @@ script that covers the row once it exists, and says "planned" before that.
        ``clocks`` (slew at TT, port skew); flat hold at FF.
      - open: the partition meets its part (P11 sign-off: clock slew
        41.3 ps at TT, port skew 22.0 ps, pin to sink 282.1 to 354.1 ps).
-       The tile does not once routed: T7 keeps its registers at 489.4 to
-       546.4 ps at the tree stage, but flat at SS on its routed layout the
-       sinks span 483.4 to 635.3 ps (skew 151.8 ps), the north partition
-       pins come about 21 ps after the south ones, and the output FIFO's
-       leaves of ``u_stream_out.g_coset[1]``, 4 to 7 flops over about 50 um,
-       read up to 120.1 ps of clock slew at SS (runs/fifth_pass.rst)
+       The tile's port skew passes (20.3 ps, T9). Its clock slew misses on
+       one Taylor group leaf, 70.5 ps at TT (T9); the output FIFO's leaves
+       that read up to 120 ps in T7 lost their far flops to nearer leaves.
+       Flat at SS (T9 with P11) the sinks span 467.6 to 602.7 ps (skew
+       135.2 ps; T7 483.4 to 635.3 ps): the tile's registers spread 99.9 ps
+       once routed, the partition's 71.9 ps, and the east copies' pins come
+       34 to 50 ps after the west ones (runs/sixth_pass.rst). Missed by
+       T5, T7 and T9
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside
@@ -347,11 +349,16 @@ script that covers the row once it exists, and says "planned" before that.
        levels.
      - ``make own-flat-timing`` in both modes at SS and FF; partition
        sign-off of its port budgets.
-     - open: budgets generated from T5 with P7 (``make partition-budgets``),
-       with a 300 ps floor on the configuration inputs, where the hold
-       budgets put a hold buffer on each (P8 missed setup by 21.5 ps at
-       550 ps); P11 signs off against them (setup +51.8 ps, hold +8.0 ps);
-       flat timing not yet run on T7 with P11
+     - met by flat timing, open on the budgets: flat timing passes in
+       both modes at SS and FF on T9 with P11 (func setup +5.3 ps and hold
+       +11.4 ps at SS, hold +0.3 ps at FF). Two causes of T7's flat misses
+       were found and mended at the tile: the partition's views carried its
+       SDC's 10 fF output load in every clock-to-output arc (51 ps at SS),
+       and they hold late delays only, so the tile's ECO stage holds paths
+       from partition outputs to a target raised by 22 ps (SS) and 10 ps
+       (FF). The budgets are still generated from T5 with P7 (``make
+       partition-budgets``), with a 300 ps floor on the configuration
+       inputs; P11 signs off against them
    * - R5-1
      - IR percentages were taken against 0.70 V while the targets are set at
        SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.

@@ -263,7 +263,7 @@ to 635.1 ps, skew 153.4 ps.
 It was not run on the tile, whose misses stay listed.
 
 Pictures and excerpts: runs/afft_coset_final.png (P11, finished),
-runs/afft_tile_final.png (T7, finished); the worst setup path of T7's
+runs/afft_tile_t7_final.png (T7, finished); the worst setup path of T7's
 sign-off, the flat timing and insertion summaries, the worst flat hold path,
 IR per rail and T7's clock slew and short are in runs/fifth_pass_excerpts.txt.
 P8's routed partition and T5's finished tile, which those two pictures

@@ -219,9 +219,42 @@ after it.
      - 2
      - 9,250 (tree stage)
      - fifth_pass.rst
+   * - T8
+     - T7's route, ECO at 0dbb224
+     - afft_tile
+     - sign-off: not signed off (clock slew 67.9 ps at TT on a Taylor group leaf); slack, electrical, routing, LVS and DRC pass
+     - +33.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,161.5
+     - sixth_pass.rst
+   * - P12
+     - P11's route, ECO at ee025a0
+     - afft_coset
+     - final: database identical to P11's, so P11's sign-off stands
+     - +51.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,718
+     - sixth_pass.rst
+   * - T9
+     - tree at 0dbb224, ECO at ee025a0
+     - afft_tile
+     - sign-off: not signed off (clock slew 70.5 ps at TT on one Taylor group leaf); flat timing passes in both modes at SS and FF
+     - +15.2
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,187.5
+     - sixth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8 and P11 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8 and T9 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1

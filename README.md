@@ -13,58 +13,62 @@ voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 
 The picture is the finished partition of run P11 (flow at commit 7a827e5,
 ECO stage at 265b4b2), which signs off: the register files along the west
-edge and the pin band on the east edge, at 47.95% of its rows. T7's finished
-tile (not signed off) is in runs/afft_tile_final.png, the routed tile of
-run T6 in runs/afft_tile_route.png, P8's routed partition in
+edge and the pin band on the east edge, at 47.95% of its rows. The finished
+tile of run T9 (not signed off) is in runs/afft_tile_final.png; T7's is in
+runs/afft_tile_t7_final.png, the routed tile of run T6 in
+runs/afft_tile_route.png, P8's routed partition in
 runs/afft_coset_p8_final.png and T5's finished tile in
 runs/afft_tile_t5_final.png.
 
 **Status: the design is not signed off.** The partition is: run P11 says
 **SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT,
 port skew 22.0 ps, IR drop 0.487%, DRC and LVS clean), and `signoff run
---release` passes on it too. The tile is not: run T7's sign-off (commit
-321e188, with P11's views) says **SIGNOFF FAIL** (24 checks pass; routing
-and LVS fail, and slack, clocks and electrical are open on the pending
-list). It leaves setup -13.8 ps at SS on `out_tready` into
-a spare clock gate's enable, clock slew 110.6 ps at TT on 7 register clock
-pins of the output FIFO, data slew up to 0.327 ns at FF on 21 pins, and
-one M6 short where the tile's wire enters a partition pin (`res_data[30]`
-of `u_coset0`), which fails LVS and routing; DRC passes, and its IR drop now passes
-(0.945% VDD, 0.944% VSS, 0.756% VDDA against 1.5%, own per-rail check). Flat across both levels (T7 with P11) the clock
-spans 481.7 to 635.1 ps at SS (skew 153.4 ps) against 595 and 100 ps, and
-flat timing misses setup by 19.4 ps and hold by 9.3 ps at SS; FF passes.
-Each miss is on signoff/pending with its cause. The last tile sign-off
-before this pass is T5 (SIGNOFF OPEN, commit 9d1d71a). What changed in this
-pass and why is in runs/fifth_pass.rst. CI (`make test` on a fresh clone
-with an empty HOME) passed at commit 5b4b63d.
+--release` passes on it too; its ECO stage at commit ee025a0 gives the same
+final database (run P12). The tile is not: run T9's sign-off (commit
+ee025a0, with P11) says **SIGNOFF FAIL** on one item, clock slew 70.5 ps at
+TT against 60 ps on 2 register clock pins of one Taylor group leaf. Its
+slack (setup +15.2 ps at SS, hold +7.5 ps at FF), data slew, routing (no
+marker), LVS, DRC, IR drop (0.945% VDD, 0.944% VSS, 0.756% VDDA), port skew
+(20.3 ps) and the other checks pass; the sign-off reads FAIL rather than
+OPEN only because the pending list still named the checks that now pass,
+and runs/signoff.csv still holds T7's figures. The ECO rule that left that
+leaf whole is mended (commit 4d7595d); its run on T9's routed database (T9b)
+was not finished at this record. Flat across both levels (T9 with P11)
+timing passes in both modes at SS and FF (func setup +5.3 ps and hold
++11.4 ps at SS, hold +0.3 ps at FF), and the clock spans 467.6 to 602.7 ps
+at SS (skew 135.2 ps) against 595 and 100 ps, which stays open. Each miss
+is on signoff/pending with its cause. What changed in this pass and why is
+in runs/sixth_pass.rst. The figures below come from commit ee025a0 (T9) and
+7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with an empty HOME)
+passed at commit 5b4b63d; it has not yet run on this pass's commits.
 
 ## Targets
 
-Figures of the sign-off runs of P11 and T7 (recorded in runs/signoff.csv)
-and of the project's own checks on their final layouts (flat timing and
-insertion from the two sign-off extractions).
+Figures of the sign-off runs of P11 and T9 (P11's recorded in
+runs/signoff.csv) and of the project's own checks on their final layouts
+(flat timing and insertion from the two sign-off extractions).
 
 | target | limit | measured | status |
 |---|---|---|---|
-| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P11 sign-off bench) | met |
-| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile -13.8 ps on `out_tready` to a spare clock gate (T7 sign-off); flat -19.4 ps on 8 endpoints | open at the tile |
-| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile passes its sign-off (T7); flat -9.3 ps at SS on 43 endpoints from `u_coset2` into the output FIFO, +0.4 ps at FF | open flat |
-| shift mode at SS | 100 MHz | partition setup +3.37 ns, hold as in func (P11) | met at the partition |
-| clock insertion, port to any sink | at most 595 ps | flat at SS, T7 with P11: 481.7 to 635.1 ps; tile registers 494.0 to 635.1 ps, latest `u_stream_out.g_coset[1].g_entry[7].data_q[84]` | open |
-| clock skew | at most 100 ps | flat 153.4 ps (T7 with P11); tile registers 141.2 ps; each partition copy 71.9 ps | open |
-| clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 110.6 ps on 7 register clock pins of the output FIFO's leaves (T7 sign-off) | open at the tile |
-| port skew | at most 50 ps | partition 22.0 ps (P11 sign-off); the tile's clocks check passes it (T7 sign-off) | met |
-| data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile 0.327 ns at FF on 21 pins after its ECO stage's whole reroute, port buffers met (T7 sign-off) | open at the tile |
-| router markers, DRC, LVS | none | P11: 0 markers, DRC and LVS pass; T7: 2 markers, both one M6 short at `u_coset0`'s pin `res_data[30]` (routing and LVS fail) | open at the tile |
-| SLVT share | at most 35% | 110 of 208,279 cells flat, 0.1% (P11 and T7, own check) | met |
-| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); tile 0.945% VDD, 0.944% VSS, 0.756% VDDA (T7 sign-off ir passes; per rail from `make own-ir`) | met |
+| codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P11 and T9 sign-off benches) | met |
+| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile +15.2 ps, `out_tready` to a spare clock gate (T9 sign-off); flat +5.3 ps (T9 with P11) | met |
+| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile +7.5 ps at FF (T9 sign-off); flat +11.4 ps at SS and +0.3 ps at FF (T9 with P11) | met |
+| shift mode at SS | 100 MHz | partition setup +3.37 ns (P11); tile setup +401.3 ps and hold +11.4 ps at SS (T9 sign-off); flat setup +401.3 ps, hold +11.4 ps (T9 with P11) | met |
+| clock insertion, port to any sink | at most 595 ps | flat at SS, T9 with P11: 467.6 to 602.7 ps; tile registers 502.8 to 602.7 ps, latest `u_taylor.u_stream.group_word[117]` (T7: up to 635.1 ps) | open |
+| clock skew | at most 100 ps | flat 135.2 ps (T9 with P11; T7 153.4 ps); tile registers 99.9 ps; each partition copy 71.9 ps; east copies' pins 34 to 50 ps after the west ones | open |
+| clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 70.5 ps on 2 register clock pins of one Taylor group leaf (T9 sign-off; T7 110.6 ps) | open at the tile |
+| port skew | at most 50 ps | partition 22.0 ps (P11 sign-off); tile 20.3 ps (T9 sign-off) | met |
+| data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile worst 0.318 ns at SS, port buffers met (T9 sign-off) | met |
+| router markers, DRC, LVS | none | P11 and T9: 0 markers, DRC and LVS pass (T7's M6 short at a partition pin is gone) | met |
+| SLVT share | at most 35% | 111 of 208,564 cells flat, 0.1% (P11 and T9, own check) | met |
+| static IR drop per rail | 1.5% tile, 0.5% partition | partition 0.487% (P11 sign-off, 3.41 mV); tile 0.945% VDD, 0.944% VSS, 0.756% VDDA (T9 sign-off ir passes; per rail from `make own-ir`) | met |
 | partition utilization | 48% final (47.5% to 48.5%) | 47.95% of the rows (P11 final layout, own check) | met |
 | outline goals | partition at most 15,650 um2, die at most 112,600 um2 | 15,490.6 um2 (P11 sign-off goals pass); die 371.904 x 300.768 um, 111,857 um2 | met |
 | butterfly read to write-back | at most 6 cycles | 6 (RTL assertion, every bench run) | met |
 | broadcast, Taylor register to partition SRAM write | at most 5, equal for all four | 4 for all four (RTL assertions) | met |
-| plain channels | at most 12 um | 12.000 um (T7, own check) | met |
-| sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T7, own check) | met |
-| scan shift, 21 chains | every chain flushes | all flush on the T7 and P11 netlists | met |
+| plain channels | at most 12 um | 12.000 um (T9, own check) | met |
+| sensor keep-out | no cells, no signal shapes | 0 cells, no signal shapes but the corridor to the sensor's own pins (T9, own check) | met |
+| scan shift, 21 chains | every chain flushes | all flush on the T9 and P11 netlists | met |
 | line and branch coverage | at least 90% | 100% and 100% (P11 sign-off) | met |
 | partition size | about 26,000 cells | 35,850 synthesized, 38,567 placed (P11) | recorded |
 | tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
@@ -75,56 +79,48 @@ beside the drop.
 
 ## What is open
 
-- The tile's routed clock tree. At the tree stage T7 keeps its registers at
-  489.4 to 546.4 ps; global routing stretches them to 508.8 to 613.4 ps and
-  detailed routing to 491.1 to 635.3 ps. The latest subtrees are the output
-  FIFO's entries of `u_stream_out.g_coset[1]`, along the south edge: each
-  entry's gated subtree ends in leaves of 4 to 7 flops spread over about
-  50 um (the builder's leaf diameter of 25 um does not hold there), and the
-  wires on their way from the port each read slower once routed than the
-  placement estimate that the balance used (555.9 against 601.8 ps at
-  global route for one flop). The same leaves read clock slew up to
-  120.1 ps at SS. Once routed, the north partitions' clock pins come about
-  21 ps after the south ones (u_coset1 and u_coset3 start at 506.1 and
-  503.1 ps against 484.9 and 483.4 ps). A balance of the tile's tree on
-  global-route parasitics was tried and dropped: two global routes of one
-  placement differ by up to 30 ps on a clock net (runs/fifth_pass.rst).
-  Next: keep each FIFO entry's flops together (a region or cluster per
-  entry), so that its leaves are short, and balance the trunk's two lanes
-  on the routed layout.
-- The tile's ECO stage. Round 1 edits 5,636 nets (hold on 722 endpoints at
-  -62.6 ps, data slew, port buffers). Its incremental reroute stopped on a
-  scan pin without access point and its retry held 2,578 markers after 25
-  minutes, so a round over 2,000 nets now routes every net again at once
-  (commit d60b0b8): T7's round 1 did so in 37 minutes with the 2 markers
-  of detailed routing, hold +0.4 ps at FF. That whole reroute left 21 new
-  data slew misses and the setup miss on `out_tready`, which no later
-  round repairs; round 2 (hold only) was stopped for time.
-- The M6 short at `u_coset0`'s pin `res_data[30]` (T6 had it at
-  `res_data[1]`): the tile's wire into the pin touches the partition's VDD
-  shape beside it. The partition's pins have to keep the track beside its
-  M6 supply shapes free.
-- Flat timing at SS: setup -19.4 ps (the `out_tready` paths) and hold
-  -9.3 ps from `u_coset2`'s result registers into the output FIFO, whose
-  subtree is the tile's latest. The partition's budgets still come from
-  T5 with P7, not from T7.
+- Clock slew at the tile (T9 sign-off): one Taylor group leaf of 13 flops
+  over 69 um reads 70.5 ps at TT. The ECO stage moves a far flop to a
+  nearer leaf of its clock source and splits a leaf that still misses into
+  groups of 8, but left this leaf whole because it had given a far flop
+  away. The rule is mended at commit 4d7595d (only a leaf that took a far
+  flop stays whole); run T9b, that ECO stage on T9's routed database, split
+  both Taylor leaves and read 56.2 ps at SS after its round 1, but was
+  routing every net again after round 2 at this record.
+- Flat clock insertion and skew (T9 with P11): 467.6 to 602.7 ps at SS,
+  skew 135.2 ps against 595 and 100 ps. The tile's registers spread
+  99.9 ps once routed (54.4 ps at the tree stage) and each partition copy
+  71.9 ps from its pin; the east copies' clock pins come 34 to 50 ps after
+  the west ones. Missed by T5, T7 and T9, each a different approach (the
+  matched trunk and one target latency, then leaf buffers at their flops'
+  centre, then far flops moved to nearer leaves), so it stays on the
+  pending list with T9's figure. Next would be a tile tree balanced on the
+  routed layout rather than the placement estimate, and the two trunk
+  lanes matched once routed.
+- Partition budgets still come from T5 with P7; flat timing passes
+  without renewing them (T9 with P11).
+- The ECO stage's rounds of more than 2,000 edited nets route every net
+  again (about 40 minutes at the tile), and a round whose reroute leaves
+  more markers than it started with routes everything once more.
+- The partition's Liberty views hold late delays only, so the tile alone
+  reads hold on paths that leave a partition 15 to 22 ps (SS) and 7 to 9 ps
+  (FF) better than flat timing; the tile's ECO stage covers that with a
+  raised target on those paths, and flat timing is the check.
 - Mutant survivors that no test can reach from the ports: tile 94 (a
   row-buffer flag that the input stage makes redundant), partition 95
   (reads that no output uses) and 110 (``coset_idle`` one cycle earlier,
   which the partition's contract allows).
-- How the build ran. P11 and T7 were built with make in a build folder of
-  their own, starting from P8's and T6's databases where the inputs were
-  unchanged by content (synthesis, the tile's floorplan and grid). The
-  tile's placement, tree and routes read the partition's views written
-  from P11's global route (`COSET_VIEW_SOURCE=groute`), and its ECO and
-  final stages the views of P11's final layout, with the partition's and
-  the tile's earlier stages held back by `make -o`; the partition's LEF is
-  the same by content in both. The tile's ECO stage ran twice (the first
-  stopped at its whole reroute, STA-0562); in the second, round 2 was
-  stopped by hand and round 1's database was put back for the final stage. Two trials changed the global-route script
-  for a while, so P11's global route ran three times; the script is back as
-  it was, and the three runs' reports read the same. `make signoff` from a clean
-  checkout has not been run on this pass.
+- How the build ran. T8 and T9 were built with make in build folders of
+  their own (build/ is a link to the folder of the run being judged). T8
+  copied T7's folder and ran only the new ECO stage on T7's routed
+  database. T9 started from T7's synthesis; its floorplan ran again (its inputs'
+  hash differed from T7's), then the grid, placement, tree and routes ran at commits b8112f3 and 0dbb224 with P11's
+  views as written then; its ECO stage ran at ee025a0 with P11's views
+  rewritten without the output load (8f4c22e), which its sign-off reads. T9's
+  first ECO run was stopped for the split rule of ee025a0 and started again.
+  T8's sign-off ran from a second checkout without the locked limits beside
+  it (lock N/A, levels failing for want of the partition's run). `make
+  signoff` from a clean checkout has not been run on this pass.
 
 ## Tools
 
