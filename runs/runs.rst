@@ -252,6 +252,17 @@ after it.
      - 0
      - 9,187.5
      - sixth_pass.rst
+   * - T9b
+     - T9's route, ECO at 4d7595d
+     - afft_tile
+     - final; partial sign-off: clocks pass (52.5 ps at TT), setup -0.7 ps, 1 spacing violation beside the sensor keep-out (round 2 dropped for its markers)
+     - -0.7
+     - -0.7
+     - +2.2
+     - 0
+     - 1
+     - not read
+     - sixth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
 figures of P4, P6, T4, P7, T5, P8, P11, T8 and T9 are their sign-off runs'. T6's tree

@@ -229,10 +229,47 @@ east and west trunk lanes matched. The east copies' clock pins come 34 to
 Run T9b: T9's routed database with the mended split rule
 --------------------------------------------------------
 
-T9b runs the ECO stage of commit 4d7595d on T9's routed database. Round 1
-split both Taylor leaves and routed every net again (1 marker left, as in
-the routed database), and read clock slew 56.2 ps at SS with no pin over
-60 ps, setup -0.7 ps at SS alone, hold +2.2 ps at FF alone. Round 2's
-incremental reroute left 2 markers against 1, so the stage routed every net
-again; that route was under way at this record, and T9b has no final
-layout or sign-off yet.
+T9b runs the ECO stage of commit 4d7595d on T9's routed database, with the
+views that T9's ECO stage read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - round 1
+     - both Taylor leaves split in two (13 and 14 flops), 1 far flop moved;
+       2,972 cells on 6,020 nets, so every net was routed again: 1 marker,
+       as in the routed database. Setup -0.7 ps at SS alone, hold +2.2 ps at
+       FF alone (110 under target) and +3.0 ps at SS alone (252 under
+       target), clock slew 56.2 ps at SS with no pin over 60 ps, no data pin
+       over its limit
+   * - round 2
+     - 317 hold buffers, setup margin raised by 19.3 ps; 664 cells on 1,299
+       nets. The incremental reroute left 2 markers, every net routed again
+       left 3, and the 64 nets around them routed again left 3, all
+       ``net5973`` on M6 beside the east edge of the sensor keep-out's
+       obstruction (x 203.952 um), in the lane between the keep-out and the
+       east partitions. With 3 markers against round 1's 1, round 2 was
+       dropped and round 1's database stands.
+   * - final
+     - setup -1.8 ps, hold +2.2 ps; tile registers 513.3 to 612.1 ps at SS
+       (spread 98.8 ps)
+   * - partial sign-off (``--only clocks,slack,routing``, from a second
+       checkout of commit 4d7595d whose pending list still held T7's rows)
+     - clocks pass: clock slew 52.5 ps at TT, no pin over 60 ps, port skew
+       20.9 ps (the only failure is the stale pending row). Slack open:
+       setup -0.7 ps at SS on ``out_tready`` into a spare clock gate, as
+       the ECO stage's slow-corner session read it; hold +2.2 ps at FF,
+       +3.0 ps at SS (``u_coset2/res_data[80]``). Routing open: 1 metal
+       spacing violation on M6 between ``net5973`` and the keep-out's
+       obstruction. The other checks were not run.
+
+T9b shows that the split cures the last clock slew miss, and T9 that
+everything else passes; no run has both yet. What kept them apart is the ECO
+stage's rule that a round stands only with no more markers than the one
+before: round 2's reroute kept ``net5973`` against the keep-out's
+obstruction edge and so threw away round 2's setup and hold repairs. Next:
+keep that lane's edge clear of signal wires (a routing halo beside the
+keep-out obstruction, or that net's wires rerouted with a wider box), and
+take round 2 when its markers are of that one kind.

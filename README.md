@@ -32,15 +32,18 @@ marker), LVS, DRC, IR drop (0.945% VDD, 0.944% VSS, 0.756% VDDA), port skew
 (20.3 ps) and the other checks pass; the sign-off reads FAIL rather than
 OPEN only because the pending list still named the checks that now pass,
 and runs/signoff.csv still holds T7's figures. The ECO rule that left that
-leaf whole is mended (commit 4d7595d); its run on T9's routed database (T9b)
-was not finished at this record. Flat across both levels (T9 with P11)
+leaf whole is mended (commit 4d7595d): run T9b, that ECO stage on T9's
+routed database, passes clock slew (52.5 ps at TT, partial sign-off), but
+its round 2 was dropped for one router marker beside the sensor keep-out,
+which left setup at -0.7 ps and that marker, so no tile layout passes
+everything yet. Flat across both levels (T9 with P11)
 timing passes in both modes at SS and FF (func setup +5.3 ps and hold
 +11.4 ps at SS, hold +0.3 ps at FF), and the clock spans 467.6 to 602.7 ps
 at SS (skew 135.2 ps) against 595 and 100 ps, which stays open. Each miss
 is on signoff/pending with its cause. What changed in this pass and why is
 in runs/sixth_pass.rst. The figures below come from commit ee025a0 (T9) and
 7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with an empty HOME)
-passed at commit 5b4b63d; it has not yet run on this pass's commits.
+passed at commit c596f41.
 
 ## Targets
 
@@ -84,9 +87,14 @@ beside the drop.
   nearer leaf of its clock source and splits a leaf that still misses into
   groups of 8, but left this leaf whole because it had given a far flop
   away. The rule is mended at commit 4d7595d (only a leaf that took a far
-  flop stays whole); run T9b, that ECO stage on T9's routed database, split
-  both Taylor leaves and read 56.2 ps at SS after its round 1, but was
-  routing every net again after round 2 at this record.
+  flop stays whole). Run T9b, that ECO stage on T9's routed database, split
+  both Taylor leaves and passes clock slew (52.5 ps at TT), but its round 2
+  left 3 markers, all one net (`net5973`) against the east edge of the
+  sensor keep-out's obstruction, against round 1's 1, so the stage dropped
+  round 2 and its setup and hold repairs: setup -0.7 ps at SS and one M6
+  spacing violation remain (partial sign-off). Next: keep that lane's edge
+  clear of signal wires and let round 2 stand when its markers are of that
+  kind only.
 - Flat clock insertion and skew (T9 with P11): 467.6 to 602.7 ps at SS,
   skew 135.2 ps against 595 and 100 ps. The tile's registers spread
   99.9 ps once routed (54.4 ps at the tree stage) and each partition copy
