@@ -1,11 +1,12 @@
-T8 and T9: far clock sinks, M7 over the partitions, setup at the slow corner alone
-==================================================================================
+T8, T9 and T9b: far clock sinks, M7 over the partitions, timing at each corner alone
+=====================================================================================
 
 This pass takes T7's four misses at the tile (runs/fifth_pass.rst) to their
-causes and builds the tile twice with partition P11 unchanged: run T8 runs
-only the new ECO stage on T7's routed database, and run T9 builds the tile
-again from its grid. Threads are pinned as before: 4, and 8 for detailed
-routing and the ECO stage.
+causes, with partition P11 unchanged: run T8 runs only the new ECO stage on
+T7's routed database, run T9 builds the tile again from its grid, and run
+T9b runs the ECO stage once more on T9's routed database with one rule
+mended. Threads are pinned as before: 4, and 8 for detailed routing and the
+ECO stage (T8 and T9, and later T9 and T9b, ran side by side).
 
 What changed, and why
 ---------------------
@@ -68,18 +69,19 @@ What changed, and why
        flat timing on the 512 result endpoints (T7's layout, P11's views
        rewritten); on T7's finished layout the slow corner alone lists 124
        such endpoints under 30 ps
-     - 
      - 6122f9a
    * - ECO at the tile: a leaf still over the clock slew limit after its
        far sinks moved, with more than 8 sinks, is split into groups of 8,
        each on a copy of its buffer fed from the same parent (as the
-       partition's ECO does with groups of 16); leaves that gave or took a
-       far sink are left alone
+       partition's ECO does with groups of 16); at ee025a0 a leaf that
+       gave or took a far sink was left whole, from 4d7595d only one that
+       took a far sink
      - T8: 67.9 ps at TT on 5 pins of the Taylor group's leaves
        (``clknet_leaf_9_u_taylor.u_group.g_register[1].term_clk``, 16
        flops over 73 um), which hold no far sink; T9 routed: two such
-       leaves of 14 flops over 71 um, 61.8 and 84.7 ps at SS
-     - ee025a0
+       leaves of 14 flops over 71 um, 61.8 and 84.7 ps at SS; T9's ECO
+       left one of them whole, because it had given a far sink away
+     - ee025a0, 4d7595d
 
 Run T8: the new ECO stage on T7's routed database
 -------------------------------------------------
