@@ -481,7 +481,8 @@ proc centre {points} {
 # only a leaf that still holds more than 8 sinks is split, into groups of 8.
 # In runs T8 and T9 those were one or two of the Taylor group's leaves, 14
 # to 16 flops over 71 to 80 um at 62 to 85 ps of slew at SS. A leaf that
-# took a far sink is not split: it missed only through that sink.
+# took a far sink is among the violators only through that sink's pin, so
+# it is not split.
 set clock_group_sinks [expr {$level eq "afft_tile" ? 8 : 16}]
 set clock_nets [dict create]
 set moved_cells [dict create]
