@@ -275,3 +275,10 @@ obstruction edge and so threw away round 2's setup and hold repairs. Next:
 keep that lane's edge clear of signal wires (a routing halo beside the
 keep-out obstruction, or that net's wires rerouted with a wider box), and
 take round 2 when its markers are of that one kind.
+
+Pictures and excerpts: runs/afft_tile_final.png (T9, finished),
+runs/afft_tile_t8_final.png (T8) and runs/afft_tile_t9b_final.png (T9b);
+T9's sign-off verdict, clock slew, worst setup path and IR per rail, its ECO
+stage's summary, flat timing and insertion, T8's verdict and T9b's partial
+sign-off are in runs/sixth_pass_excerpts.txt. T7's finished tile, which T9's
+picture replaced, is kept as runs/afft_tile_t7_final.png.

@@ -14,7 +14,8 @@ voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 The picture is the finished partition of run P11 (flow at commit 7a827e5,
 ECO stage at 265b4b2), which signs off: the register files along the west
 edge and the pin band on the east edge, at 47.95% of its rows. The finished
-tile of run T9 (not signed off) is in runs/afft_tile_final.png; T7's is in
+tile of run T9 (not signed off) is in runs/afft_tile_final.png, T8's and
+T9b's in runs/afft_tile_t8_final.png and runs/afft_tile_t9b_final.png; T7's is in
 runs/afft_tile_t7_final.png, the routed tile of run T6 in
 runs/afft_tile_route.png, P8's routed partition in
 runs/afft_coset_p8_final.png and T5's finished tile in
