@@ -44,8 +44,8 @@ at SS (skew 135.2 ps) against 595 and 100 ps, which stays open. Each miss
 is on signoff/pending with its cause. What changed in this pass and why is
 in runs/sixth_pass.rst. The figures below come from commit ee025a0 (T9) and
 7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with an empty HOME)
-passed at commits c596f41 and 043b5ab; the commits after 043b5ab change
-only run records and this README.
+passed at commits c596f41, 043b5ab and 9679c6f; the commit after 9679c6f
+changes only this line.
 
 ## Targets
 
