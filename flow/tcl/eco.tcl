@@ -711,15 +711,20 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin [expr {$setup_margin + $offset}] -skip_buffer_removal -skip_gate_cloning -repair_tns 100
 set nets [legalize_round $placed]
 
-# A tile database routed before M7 was obstructed over the partitions gets
-# the obstruction here (flow/tcl/tile_blockages.tcl), and its nets on M7 over
-# a partition are routed again.
+# A tile database routed before M7 was obstructed over the partitions, or
+# before the sensor keep-out's edges had their strips, gets those
+# obstructions here (flow/tcl/tile_blockages.tcl), and its nets on M7 over a
+# partition or on a strip are routed again.
 if {$level eq "afft_tile"} {
   source $script_dir/tile_blockages.tcl
   set added [block_partition_tops]
   set over [nets_over_partitions]
   report_line "ECO $added M7 obstructions added over the partitions, [dict size $over] nets on M7 over a partition"
   set nets [dict merge $nets $over]
+  set added [keep_out_strips]
+  set strip_nets [nets_on_strips $::keep_out_strips]
+  report_line "ECO $added obstructions added along the sensor keep-out's edges, [dict size $strip_nets] nets on them"
+  set nets [dict merge $nets $strip_nets]
 }
 
 set markers_file $build_dir/route_drc.rpt

@@ -265,6 +265,7 @@ dict for {net points} $sources {
 # (flow/tcl/tile_blockages.tcl).
 source [file dirname [info script]]/tile_blockages.tcl
 puts "PDN [block_partition_tops] M7 routing obstructions over the partitions"
+puts "PDN [keep_out_strips] routing obstructions along the sensor keep-out's edges"
 
 write_db $build_dir/pdn.odb
 stage_done pdn
