@@ -327,14 +327,16 @@ script that covers the row once it exists, and says "planned" before that.
        ``clocks`` (slew at TT, port skew); flat hold at FF.
      - open: the partition meets its part (P11 sign-off: clock slew
        41.3 ps at TT, port skew 22.0 ps, pin to sink 282.1 to 354.1 ps).
-       The tile's port skew passes (20.3 ps, T9). Its clock slew misses on
-       one Taylor group leaf, 70.5 ps at TT (T9); the output FIFO's leaves
-       that read up to 120 ps in T7 lost their far flops to nearer leaves.
+       The tile's port skew passes (21.2 ps, T10) and its clock slew too
+       (52.3 ps at TT, T10, whose ECO stage split the Taylor group leaves
+       that read 70.5 ps in T9); the output FIFO's leaves that read up to
+       120 ps in T7 lost their far flops to nearer leaves.
        Flat at SS (T9 with P11) the sinks span 467.6 to 602.7 ps (skew
        135.2 ps; T7 483.4 to 635.3 ps): the tile's registers spread 99.9 ps
        once routed, the partition's 71.9 ps, and the east copies' pins come
        34 to 50 ps after the west ones (runs/sixth_pass.rst). Missed by
-       T5, T7 and T9
+       T5, T7 and T9 (T10, an ECO on T9's routes: 468.0 to 604.4 ps, skew
+       136.4 ps)
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside
@@ -349,16 +351,22 @@ script that covers the row once it exists, and says "planned" before that.
        levels.
      - ``make own-flat-timing`` in both modes at SS and FF; partition
        sign-off of its port budgets.
-     - met by flat timing, open on the budgets: flat timing passes in
-       both modes at SS and FF on T9 with P11 (func setup +5.3 ps and hold
-       +11.4 ps at SS, hold +0.3 ps at FF). Two causes of T7's flat misses
+     - open: flat timing passed in both modes at SS and FF on T9 with P11
+       (func setup +5.3 ps and hold +11.4 ps at SS, hold +0.3 ps at FF), and
+       on T10 with P11 misses func setup at SS by 1.7 ps on one path,
+       ``scan_in[13]`` into ``u_coset2``'s scan chain, which the tile's
+       sign-off reads at +28.0 ps at the partition's pin
+       (runs/seventh_pass.rst). Two causes of T7's flat misses
        were found and mended at the tile: the partition's views carried its
        SDC's 10 fF output load in every clock-to-output arc (51 ps at SS),
        and they hold late delays only, so the tile's ECO stage holds paths
        from partition outputs to a target raised by 22 ps (SS) and 10 ps
        (FF). The budgets are still generated from T5 with P7 (``make
        partition-budgets``), with a 300 ps floor on the configuration
-       inputs; P11 signs off against them
+       inputs; P11 signs off against them. Budgets renewed from T9 with P11
+       moved the broadcast hold budget from -9 to -40 ps; a clean build
+       with them (P13) failed hold (-22.7 ps at FF) and setup (-4.5 ps),
+       and they were withdrawn
    * - R5-1
      - IR percentages were taken against 0.70 V while the targets are set at
        SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.

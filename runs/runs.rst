@@ -263,9 +263,31 @@ after it.
      - 1
      - not read
      - sixth_pass.rst
+   * - T10
+     - T9's route, ECO at a48a897
+     - afft_tile
+     - sign-off: SIGNOFF PASS; flat timing misses by 1.7 ps (func SS, ``scan_in[13]`` into ``u_coset2``'s scan chain); flat insertion open
+     - +12.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,191.5
+     - seventh_pass.rst
+   * - P13
+     - d9e6d96 (clean build, renewed budgets)
+     - afft_coset
+     - sign-off of the routed database: SIGNOFF FAIL (setup -4.5 ps, hold -22.7 ps at FF, 16 pins over the slew limit); its ECO round left 222 markers and was dropped; budgets withdrawn
+     - -4.5
+     - -7.2
+     - -22.7
+     - 0
+     - 0
+     - 5,713.9
+     - seventh_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8 and T9 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10 and P13 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1

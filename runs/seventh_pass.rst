@@ -1,0 +1,178 @@
+T10, P13 and the clean build: the keep-out's edges, budgets from the routed tile
+=================================================================================
+
+This pass takes T9b's last miss (runs/sixth_pass.rst) to its cause and signs
+off the tile: run T10 runs the ECO stage of commit a48a897 on T9's routed
+database with partition P11. It also renews the partition's port budgets
+from the routed tile (run P13, a clean build, which failed and was
+withdrawn) and starts a clean build of the committed flow into an empty
+build folder. Threads are pinned as before: 4, and 8 for detailed routing
+and the ECO stage.
+
+What changed, and why
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cause (run)
+     - commit
+   * - strips of routing obstruction 0.128 um wide along the sensor
+       keep-out's outer edges: on M3, M5 and M7 (vertical) beside its west
+       and east edges, on M4 and M6 (horizontal) beside its south and north
+       edges (not across the corridor's mouth); made in the grid stage, and
+       added by the ECO stage to a database routed without them, whose
+       nets on them are routed again
+     - T9's route left one marker, and T9b's round 1 one and round 2 three,
+       all Metal Spacing on M6 at the keep-out obstruction's east edge
+       (x 203.952 um), on ``net5973``: a V6 via on the first free M7 track
+       (x 204.048 um) landed an M6 pad 0.062 um from the obstruction, which
+       the router counts as wide metal (0.072 um needed). A via's landing
+       pad runs along its layer, so the vertical layers are kept further
+       out beside vertical edges and the horizontal layers beside horizontal
+       ones; M1 and M2 get none, since the cells beside the keep-out reach
+       their pins there. The keep-out itself is unchanged.
+     - a48a897
+   * - partition port budgets generated from the routed tile (T9 with P11,
+       ``make partition-budgets``), then withdrawn
+     - the budgets were still those of T5 with P7. The new ones moved the
+       broadcast hold budget from -9 to -40 ps (``bc_data[161]`` of
+       ``u_coset1``, an east copy, whose clock pin arrives 34 to 50 ps
+       after the west copies'), scan_in setup from 627 to 644 ps and
+       scan_out from 633 to 616 ps. Run P13 (below) could not close
+       against them, so they were reverted.
+     - d9e6d96, reverted in a877616
+
+Run T10: T9's routed database with the keep-out strips
+------------------------------------------------------
+
+T10 copies T9's build folder (P11 and T9's views, grid, placement, tree and
+routes) and runs the ECO stage of commit a48a897 on T9's routed database,
+then the final stage and GDS. Its ECO stage has T9b's split rule
+(4d7595d) and the keep-out strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - routed (T9), as the ECO stage reads it
+     - setup +27.7 ps at SS alone; hold -39.2 ps at FF alone (793
+       endpoints under target), -21.8 ps at SS alone (324); clock slew up
+       to 84.7 ps at SS on 5 pins; 128 data pins over their slew limit;
+       1 router marker (``net5973`` at the keep-out's east edge)
+   * - round 1
+     - far sinks moved on 2 leaves, both Taylor group leaves split in two
+       (13 and 14 flops); 147 and 42 loads split into 16 and 4 buffered
+       groups; 16 strips added along the keep-out's edges, 30 nets ran
+       there; 2,972 cells on 5,968 nets, so every net (49,875) was routed
+       again: 0 markers. Setup -1.0 ps at SS alone, hold +2.2 ps at FF
+       alone (111 under target) and +2.5 ps at SS alone (244), clock slew
+       56.2 ps at SS with no pin over 60 ps, no data pin over its limit
+   * - round 2
+     - 335 hold buffers on 308 endpoints, setup margin raised by 20.1 ps;
+       646 cells on 1,266 nets, rerouted incrementally: 0 markers. Setup
+       +12.2 ps at SS alone, hold +7.4 ps at FF alone and +13.1 ps at SS
+       alone, clock slew 56.1 ps at SS, no data pin over its limit
+   * - final
+     - setup +11.9 ps, hold +7.4 ps; tile registers 513.4 to 613.2 ps at
+       SS (spread 99.9 ps), latest ``u_taylor.u_stream.group_word[117]``
+   * - sign-off (commit a877616; the tile's checks read no file that
+       changed after a48a897)
+     - **SIGNOFF PASS**, 29 checks passed, none open. Setup +12.2 ps at SS
+       (``out_tready`` into a spare clock gate's enable), hold +7.4 ps at
+       FF, clock slew 52.3 ps at TT with no pin over 60 ps, port skew
+       21.2 ps (``clk``, SS), data slew worst 0.314 ns at SS, 0 routing
+       violations, LVS and DRC clean, IR drop 0.945% VDD, 0.944% VSS,
+       0.756% VDDA, power 383.8 mW, cell area 9,191.5 um2. Recorded in
+       runs/signoff.csv (``--record``).
+   * - flat timing, T10 with P11 (``make own-flat-timing``)
+     - FLAT TIMING FAIL by 1.7 ps on one endpoint: func at SS setup
+       -1.7 ps, ``scan_in[13]`` into ``u_coset2``'s scan chain
+       (``u_coset2/u_twiddle.g_entry[3].value[11]``, pin SI); the next
+       path has +18.4 ps. Func at SS hold +9.4 ps, at FF setup +201.4 ps
+       and hold +0.7 ps; shift at SS setup +383.1 ps and hold +9.4 ps, at
+       FF hold +0.7 ps.
+   * - flat insertion (``make own-insertion``)
+     - FAIL: 468.0 to 604.4 ps at SS, skew 136.4 ps (limits 595 and
+       100 ps). Tile registers 504.5 to 604.4 ps (spread 99.9 ps); copies 0
+       and 2 (west) from 468.0 and 469.4 ps, copies 1 and 3 (east) from
+       519.3 and 506.4 ps, each spread 71.9 ps.
+   * - own checks
+     - SLVT share, keep-out (0 cells, 0 signal shapes outside the
+       corridor), floorplan, pins, utilization 47.95%, IR per rail and scan
+       shift through every chain pass (``make own-layout``,
+       ``make own-scan_shift``)
+
+The path that misses flat reads +28.0 ps in the tile's sign-off, at the
+partition pin ``u_coset2/scan_in[0]`` (T9: +35.1 ps there and +5.3 ps
+flat, where it was the worst flat path too). The flat session and the tile's
+sign-off launch it from reference registers of nearly the same clock arrival
+(535.6 and 541.8 ps at SS in the flat insertion report), so the 30 ps lie on the
+partition's side: flat, the path runs 245 ps from the pin to the flop (a
+181 ps hold buffer among it) against a capture clock of 277 ps inside the
+copy, each with the SDC's late and early derates of 5%; the tile alone reads
+the partition's setup arc from its view. That the view holds these paths
+without the derates, as it holds only the late delays (the hold case in
+runs/sixth_pass.rst), fits the size of the gap but was not checked in this
+pass. The same gap was 29.8 ps on this path in T9. A tile ECO that holds
+paths into a partition's inputs to a setup target raised by that gap, as it
+already does for hold on paths out of a partition, would cover it; it was
+not run in this pass.
+
+Run P13: a clean build with the renewed budgets (failed)
+--------------------------------------------------------
+
+P13 is the partition of a clean checkout of commit d9e6d96 built into an
+empty folder. The budgets changed the partition's SDC, so its synthesis ran
+again and its netlist differs from P11's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - routed
+     - 0 markers; setup -4.5 ps at SS alone (``bc_data[137]``), hold
+       -22.7 ps at FF alone on 67 endpoints, almost all broadcast inputs
+       (``bc_data[97]`` to ``bc_data_q[97]``); 30 data pins over their slew
+       limit
+   * - ECO round 1
+     - 186 hold buffers, 2 loads split, 656 cells on 1,318 nets. The
+       incremental reroute left 222 markers (Short, eolKeepOut and spacing
+       on M2 to M5), the same 222 from the first to the 40th iteration;
+       every net routed again left 222 too, so the stage kept the routed
+       database. The marker report was overwritten when the routed
+       database stood, so where they lay was not read.
+   * - sign-off (of that routed database)
+     - SIGNOFF FAIL on slack (setup -4.5 ps at SS, hold -22.7 ps at FF on
+       7 broadcast inputs) and electrical (16 pins over 0.32 ns at SS, 24
+       at FF); record fails against P11's figures.
+
+The broadcast hold budget is set by the east copies, whose clock pins arrive
+34 to 50 ps after the west ones: counted from ``u_coset1``'s mean register
+clock arrival, its earliest broadcast bit (``bc_data[161]``) arrives 39.5 ps
+before the edge. Yet flat timing of T9 with P11, whose partition closed
+against the old budget of -9 ps, reads hold +0.3 ps at FF on that copy's
+broadcast registers (``u_coset1/bc_data_q``), so the renewed budget is more
+pessimistic than the flat run that it came from. Why (the budget's
+reference, the copy's mean register arrival, against the arrival at the
+capturing flops, or the corner that each side was read at) was not worked
+out in this pass. The budgets go back to those of T5 with P7 (commit
+a877616), under which P11 signs off and flat timing passes.
+
+The clean build
+---------------
+
+A clean checkout of commit a877616 is being built into an empty folder
+(the stages of ``make signoff``: both levels to GDS, the partition's
+sign-off beside the tile's build, then the tile's sign-off, the own checks
+and the hand-off). Its results are not in this record.
+
+Pictures and excerpts: runs/afft_tile_final.png is now T10's finished tile
+(T9's is kept as runs/afft_tile_t9_final.png); T10's verdict, clock slew,
+port skew, IR per rail, worst setup path, ECO summary, flat timing with the
+path that misses and the same path at the tile's sign-off, flat insertion,
+and P13's ECO summary and sign-off failures are in
+runs/seventh_pass_excerpts.txt.
