@@ -12,8 +12,8 @@ design in *Ainslie-AFFT specification*.
 
 These notes describe the tile of the current plan, whose outline follows from
 the resized partition (*Ainslie-AFFT specification*, Floorplan). Figures
-measured on a layout come from the previous build, runs P7 and T5, whose die
-was 372.288 x 305.04 um, and are marked as such.
+measured on a layout come from the signed-off tile run T10 with the partition
+run P11 inside, and each names the run that made it.
 
 Views
 -----
@@ -29,8 +29,8 @@ Views
      - ``afft_coset``
      - ``thermal_voltage_sensor``
    * - GDS
-     - yes, sensor cell left empty
-     - yes
+     - yes, sensor and SRAM cells left empty
+     - yes, register file cells left empty
      - from the sensor's owners
    * - LEF
      - yes
@@ -75,11 +75,11 @@ Views
 Outline and layers
 ------------------
 
-The tile is a rectangle of 371.904 x 300.768 um (111,857 um^2), wider than
-tall, with its origin at the lower left corner. The views describe it in R0.
-It uses every routing layer inside its outline: M1 to M7 for signals and
-supply straps, M8 and M9 for its supply mesh. The chip routes no signal over
-the tile and connects it only at its edge pins and its bumps.
+The tile is a rectangle of 371.904 x 300.768 um (111,857 um^2, as built in
+T10), wider than tall, with its origin at the lower left corner. The views
+describe it in R0. It uses every routing layer inside its outline: M1 to M7
+for signals and supply straps, M8 and M9 for its supply mesh. The chip routes
+no signal over the tile and connects it only at its edge pins and its bumps.
 
 Pins
 ----
@@ -159,53 +159,57 @@ tile at SS, measured with the SDC's 5% late derate.
 Neighbours on the shared grid must be built to the same target latency,
 because every port budget counts from the mean clock arrival at our port
 registers. A neighbour with more insertion than ours loses the difference from
-its budget, and one with less gains it at setup and loses it at hold.
+its budget, and one with less gains it at setup and loses it at hold. In T10
+that mean is 527.8 ps at SS, 393.2 ps at TT and 319.2 ps at FF for ``clk``,
+and 176.0 ps at SS for ``pclk`` (T10 sign-off).
 
-.. list-table:: Flat insertion of the previous build (T5 with P7), slow corner
+.. list-table:: Flat insertion of T10 with P11, min to max (spread) in ps
    :header-rows: 1
 
    * - sinks
      - count
-     - min (ps)
-     - max (ps)
-     - spread (ps)
+     - SS
+     - TT
+     - FF
    * - every flop and SRAM clock pin
      - 30,868
-     - 414.7
-     - 610.8
-     - 196.1
+     - 468.0 to 604.4 (136.4)
+     - 375.3 to 479.0 (103.7)
+     - 305.3 to 419.4 (114.1)
    * - tile registers and SRAMs
      - 11,984
-     - 414.7
-     - 610.8
-     - 196.1
+     - 504.5 to 604.4 (99.9)
+     - 376.5 to 467.0 (90.5)
+     - 305.3 to 390.8 (85.5)
    * - ``u_coset0`` (SW)
      - 4,721
-     - 470.9
-     - 553.0
-     - 82.1
+     - 468.0 to 539.9 (71.9)
+     - 375.3 to 432.0 (56.7)
+     - 322.4 to 374.4 (52.0)
    * - ``u_coset1`` (SE)
      - 4,721
-     - 465.0
-     - 547.0
-     - 82.0
+     - 519.3 to 591.2 (71.9)
+     - 422.3 to 479.0 (56.7)
+     - 367.4 to 419.4 (52.0)
    * - ``u_coset2`` (NW)
      - 4,721
-     - 522.5
-     - 604.8
-     - 82.4
+     - 469.4 to 541.3 (71.9)
+     - 376.6 to 433.3 (56.7)
+     - 323.7 to 375.7 (52.0)
    * - ``u_coset3`` (NE)
      - 4,721
-     - 524.0
-     - 606.4
-     - 82.5
+     - 506.4 to 578.3 (71.9)
+     - 409.8 to 466.5 (56.7)
+     - 355.2 to 407.2 (52.0)
 
-T5 misses both limits. Its trunk reached the first cell inside the south
-partitions' clock pins at 205 to 211 ps and the north ones at 254 ps, and
-its register tree was not balanced (Taylor group registers from 414.7 ps,
-Taylor stream registers up to 610.8 ps). The current
-plan replaces both (*Ainslie-AFFT design review*, F-5), and no layout of it
-has been measured yet. ``pclk`` has no insertion limit.
+T10 misses both limits at SS, so flat insertion is still open. The latest
+sink is a Taylor stream register (``u_taylor.u_stream.group_word[117]``).
+The tile's registers and SRAMs stay within 100 ps of each other, and so does
+each partition copy, but the east copies' sinks arrive 37.0 to 51.3 ps after
+the west copies'. Each copy's sinks are shifted as a whole, which points to
+the trunk before the partition clock pins. T10 uses the matched trunk of the
+current plan (*Ainslie-AFFT design review*, F-5). ``pclk`` has no insertion
+limit.
 
 Port budgets
 ------------
@@ -242,9 +246,14 @@ outside delay.
      - asynchronous, 1 ns inside to the first synchronizer flop
      - asynchronous, 5 ns inside to the reset tree
 
-The output stream's 500 ps is meant for a consumer two tiles away. The
-partition's own budgets are internal to the tile and come from the routed
-tile per port group and mode.
+The output stream's 500 ps is meant for a consumer two tiles away. With its
+``func`` budget, one ``scan_in`` path misses flat setup (see What was run).
+
+The partition's own budgets are internal to the tile, one per port group and
+mode. They are still those generated from T5 with P7, which P11 signs off
+against. Budgets renewed from T9 with P11 were built as run P13, whose
+sign-off failed, and were withdrawn. Flat timing across both levels is
+therefore the check of every path that crosses a partition boundary.
 
 Power
 -----
@@ -264,8 +273,29 @@ Power
   1.5% in the tile (from the bumps to the partitions' M6 supply pins and the
   top's cells) and 0.5% in the partition. VDDA has only the tile's share.
   The chip must deliver the nominal supply at the bumps.
-- Workload power of the previous build was about 380 mW for the tile, with
-  83.7 mW in each partition (T5).
+- Workload power at TT is 383.8 mW for the tile (T10 sign-off) and 84.1 mW
+  for each partition (P11 sign-off), in ``func`` on the testbench's sustained
+  workload. The tile's figure counts each partition at its stated macro
+  power of 84.2 mW.
+- Power per bump is not a limit. The IR script reports at most 6.17 mW on a
+  VDD pad and 6.75 mW on a VSS pad (T10), but its pad currents add up to only
+  about 58% of each rail's current, and that gap is not yet explained.
+
+.. list-table:: Static IR drop, share of 0.70 V
+   :header-rows: 1
+
+   * - rail
+     - tile, limit 1.5% (T10)
+     - partition, limit 0.5% (P11)
+   * - VDD
+     - 0.945%
+     - 0.487%
+   * - VSS
+     - 0.944%
+     - 0.463%
+   * - VDDA
+     - 0.756%
+     - no VDDA
 
 Sensor and keep-out
 -------------------
@@ -274,9 +304,10 @@ The sensor is a 24 x 24 um macro at the die centre, body x 173.952 to
 197.952 um and y 138.432 to 162.432 um. Its 6 um keep-out, x 167.952 to
 203.952 and y 132.432 to 168.432 um, holds no cells, and no signal shapes on
 M1 to M7 apart from the sensor's own nets in a corridor south of its pin row.
-Only VDDA and VSS straps cross it on M8. The tile GDS leaves the sensor cell
-empty, so the sensor's layout from its owners must be merged at the chip, and
-LVS of the merged tile must connect VDDA.
+Only VDDA and VSS straps cross it on M8. In T10 the keep-out holds no cell
+and no signal shape outside that corridor (own layout check). The tile GDS
+leaves the sensor cell empty, so the sensor's layout from its owners must be
+merged at the chip, and LVS of the merged tile must connect VDDA.
 
 Resets and start-up
 -------------------
@@ -340,26 +371,74 @@ the sensor and the synchronizer flops are not on the chains.
 
 Every clock gate opens while ``scan_en`` is high, so every gated register
 shifts. The tester has 6 ns of the 10 ns shift period at every chain end. The
-final netlists of both levels flushed all 21 chains in the project's scan
-shift simulation (P7 and T5).
+project's scan shift simulation flushes all 21 chains on the final netlists
+of T10 with P11 inside, and the four chains of P11 on its own.
 
 What was run
 ------------
 
-- Pin ranges are computed from the rules of the tile floorplan script for the
-  current outline. The same computation for the T5 die reproduces every
-  signal pin of T5's LEF, layer and position. No layout of the current outline
-  has been built to GDS yet, so its LEF is not yet available to check them
-  against.
-- Flat timing and insertion ran on the routed T5 with P7
-  (``make own-flat-timing own-insertion``, sign-off extractions of both levels).
-  The tile missed flat setup by 0.2 ps on one endpoint at SS and hold by
-  9.5 ps on 15 endpoints at FF, and insertion spanned 414.7 to 610.8 ps at SS.
-  The reports per path group, per port, per partition copy, for the sensor
-  interface and for the clock crossings, and insertion per sink group, are the
-  ones in the hand-off.
-- Not run on the current plan: routing, sign-off, IR drop with the 14.4 um
-  bump grid on a routed tile, DRC of its M8 straps, flat timing and insertion.
-  T5 itself is not signed off (clocks, electrical and IR open), so its figures
-  here describe the previous build only.
+T10 is the ECO stage of commit a48a897 run on the routed database of tile
+run T9, followed by the final stage and GDS, with partition run P11 inside.
+Both runs say SIGNOFF PASS.
+
+.. list-table:: Sign-off of the current layouts
+   :header-rows: 1
+
+   * - figure
+     - partition (P11)
+     - tile (T10)
+   * - setup, ``func`` at SS
+     - +51.8 ps
+     - +12.2 ps
+   * - hold, worst corner (FF)
+     - +8.0 ps
+     - +7.4 ps
+   * - clock slew at TT
+     - 41.3 ps
+     - 52.3 ps
+   * - port skew of ``clk`` at SS
+     - 22.0 ps
+     - 21.2 ps
+
+.. list-table:: Flat timing of T10 with P11, worst slack
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - ``func``, SS
+     - -1.7 ps, one endpoint
+     - +9.4 ps
+   * - ``func``, FF
+     - +201.4 ps
+     - +0.7 ps
+   * - ``shift``, SS
+     - +383.1 ps
+     - +9.4 ps
+   * - ``shift``, FF
+     - +670.9 ps
+     - +0.7 ps
+
+- Flat timing and insertion ran on T10 with P11
+  (``make own-flat-timing own-insertion``, sign-off extractions of both
+  levels). The reports per path group, per port, per partition copy, for the
+  sensor interface and for the clock crossings, and insertion per sink group,
+  are the ones in the hand-off.
+- Flat setup in ``func`` at SS misses by 1.7 ps on one path, from the port
+  ``scan_in[13]`` into the scan chain of ``u_coset2``
+  (``u_twiddle.g_entry[3].value[11]``, pin SI), and stays open. The tile's
+  own sign-off reads the same path at +28.0 ps at the partition pin
+  ``u_coset2/scan_in[0]``, and the cause of the difference has not been
+  established. Every other mode and corner passes flat.
+- Flat insertion misses both its limits and stays open (see Clock).
+- The pin map was compared with the PINS of T10's final DEF. All 903 signal
+  pins match it in edge, layer, range and bit order, each pin is 0.240 um
+  deep and sits on an even track of its layer, and the DEF's die is the
+  outline given above. The tile's LEF from ``make handoff`` was not compared.
+- The project's own layout checks pass on T10 and P11: sensor keep-out,
+  floorplan and channels, pin sides and bands, partition utilization, SLVT
+  share and static IR drop per rail. The scan shift simulation is described
+  under Scan and test.
+- ``make signoff`` from a clean checkout has not yet been seen to finish.
+  T10 was built in steps on T9's database, and a clean build is under way.
 - No chip-level check has been run with these views.
