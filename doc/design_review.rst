@@ -355,7 +355,9 @@ script that covers the row once it exists, and says "planned" before that.
        (func setup +5.3 ps and hold +11.4 ps at SS, hold +0.3 ps at FF), and
        on T10 with P11 misses func setup at SS by 1.7 ps on one path,
        ``scan_in[13]`` into ``u_coset2``'s scan chain, which the tile's
-       sign-off reads at +28.0 ps at the partition's pin
+       sign-off reads at +28.0 ps at the partition's pin. The partition's
+       views leave out the 5% derates and the input slew, so the tile alone
+       reads every partition input 18 to 100 ps better at SS than flat
        (runs/seventh_pass.rst). Two causes of T7's flat misses
        were found and mended at the tile: the partition's views carried its
        SDC's 10 fF output load in every clock-to-output arc (51 ps at SS),

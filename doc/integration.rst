@@ -66,6 +66,16 @@ Views
   SS and 9.2 ps at FF on the result outputs (runs T7 and P11). The tile's
   ECO stage holds those paths to a target raised by 22 and 10 ps, and flat
   timing is the check.
+- The Liberty views carry no OCV derate and assume an ideal input slew.
+  The model writer sets the SDC's 5% derates aside while it characterises,
+  and the views are written without driving cells, so every setup
+  constraint at an input is the nominal margin at 0 ps slew. At the
+  partition's 1,340 input pins (four copies) the tile alone therefore reads
+  setup 18.0 to 100.0 ps better at SS than flat (median 37.7 ps), and 15.5
+  to 75.0 ps at FF (T10 with P11). About 26 ps of it at SS is the derate,
+  and most of the rest grows with the input slew at the pin, up to 236 ps
+  on ``rst_n``. The tile's own views have the same property, so a chip
+  that reads them must allow for both, or time the tile flat.
 - The SDC files source the sign-off command's ``sdc.tcl``, whose
   ``at_mean_arrival`` gives the mean register clock arrival from which every
   port budget counts.
@@ -428,8 +438,11 @@ Both runs say SIGNOFF PASS.
   ``scan_in[13]`` into the scan chain of ``u_coset2``
   (``u_twiddle.g_entry[3].value[11]``, pin SI), and stays open. The tile's
   own sign-off reads the same path at +28.0 ps at the partition pin
-  ``u_coset2/scan_in[0]``, and the cause of the difference has not been
-  established. Every other mode and corner passes flat.
+  ``u_coset2/scan_in[0]``. Of the 29.7 ps between them, 25.5 ps is the
+  derate and 13.2 ps the input slew that the views leave out (see Views),
+  less 2.5 ps of clock slew and 6.7 ps from the port budget's reference
+  register, which differs between the two runs. Every other mode and corner
+  passes flat.
 - Flat insertion misses both its limits and stays open (see Clock).
 - The pin map was compared with the PINS of T10's final DEF. All 903 signal
   pins match it in edge, layer, range and bit order, each pin is 0.240 um

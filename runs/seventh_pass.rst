@@ -106,20 +106,54 @@ then the final stage and GDS. Its ECO stage has T9b's split rule
        ``make own-scan_shift``)
 
 The path that misses flat reads +28.0 ps in the tile's sign-off, at the
-partition pin ``u_coset2/scan_in[0]`` (T9: +35.1 ps there and +5.3 ps
-flat, where it was the worst flat path too). The flat session and the tile's
-sign-off launch it from reference registers of nearly the same clock arrival
-(535.6 and 541.8 ps at SS in the flat insertion report), so the 30 ps lie on the
-partition's side: flat, the path runs 245 ps from the pin to the flop (a
-181 ps hold buffer among it) against a capture clock of 277 ps inside the
-copy, each with the SDC's late and early derates of 5%; the tile alone reads
-the partition's setup arc from its view. That the view holds these paths
-without the derates, as it holds only the late delays (the hold case in
-runs/sixth_pass.rst), fits the size of the gap but was not checked in this
-pass. The same gap was 29.8 ps on this path in T9. A tile ECO that holds
-paths into a partition's inputs to a setup target raised by that gap, as it
-already does for hold on paths out of a partition, would cover it; it was
-not run in this pass.
+partition pin ``u_coset2/scan_in[0]`` (T9: +35.1 ps there and +5.3 ps flat,
+where it was the worst flat path too). The gap was then measured on T10 with
+P11 at every input pin of the four copies, in func mode, with OpenSTA
+sessions that load each side as sign-off and ``make own-flat-timing`` do
+(scripts kept in the build area, not committed). Flat minus tile alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pins
+     - gap, worst to best (ps)
+     - median (ps)
+     - derate share (ps)
+   * - SS
+     - 1,340
+     - -100.0 to -18.0
+     - -37.7
+     - -35.8 to -16.5 (median -26.4)
+   * - FF
+     - 1,340
+     - -75.0 to -15.5
+     - -22.2
+     - -19.1 to -10.5 (median -14.7)
+
+No pin reads better flat. Two things in the partition's Liberty views cause
+it. OpenSTA's model writer sets the SDC's derates aside while it
+characterises: a view written after ``unset_timing_derate`` is byte-identical
+to P11's, and every setup arc equals the nominal margin (data delay minus
+clock delay plus setup time) within 0.01 ps on all 335 pins. And the views
+are written without driving cells, so every arc assumes 0 ps input slew,
+where the tile gives 25 to 236 ps at SS; the remainder after the derate
+grows with that slew (correlation -0.91), worst on ``rst_n``, ``cfg_valid``
+and ``res_credit``. On the path that misses, the 29.7 ps split into 25.5 ps
+of derate, 13.2 ps of input slew into the partition's 181 ps hold buffer and
+its boundary net, less 2.5 ps of clock slew at the copy's pin and 6.7 ps
+from the port budget's reference register (the tile alone and flat pick
+different registers near the mean clock arrival). Re-timing ``u_coset2``
+alone with the derates and flat's input slews predicts the gap within
+-1.2 to +3.2 ps on all 258 broadcast pins. Hold and the paths out of a copy
+were not measured this way.
+
+Flat timing stays the check that covers this: every other partition input
+passes flat, the next at +21.2 ps (``u_coset3/scan_in[0]``). The tile's
+views for chip integration are written the same way, which
+doc/integration.rst now states. A tile ECO that judges the paths into and
+out of the partitions flat, with the partitions' netlists and parasitics,
+would close the gap at its cause; it was not run in this pass.
 
 Run P13: a clean build with the renewed budgets (failed)
 --------------------------------------------------------

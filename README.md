@@ -88,14 +88,16 @@ beside the drop.
   (`u_twiddle.g_entry[3].value[11]`, pin SI); the next path has +18.4 ps,
   and every other mode and corner passes. The tile's sign-off reads the
   same path +28.0 ps at the partition's pin (T9: +35.1 ps there and
-  +5.3 ps flat). Both launch it from reference registers of nearly the
-  same clock arrival, so the gap lies on the partition's side: flat, its
-  245 ps from pin to flop and 277 ps of clock inside the copy carry the
-  SDC's 5% late and early derates, while the tile alone reads the
-  partition's setup arc from its view. That the view leaves the derates
-  out fits the gap's size but was not checked (runs/seventh_pass.rst). Next: hold paths into a partition's inputs
-  to a raised setup target in the tile's ECO stage, as paths out of a
-  partition already are for hold.
+  +5.3 ps flat). The gap is in the partition's Liberty views: the model
+  writer sets the SDC's 5% derates aside while it characterises, and the
+  views assume 0 ps input slew. Measured on T10 with P11, the tile alone
+  reads setup at every one of the 1,340 partition input pins 18.0 to
+  100.0 ps better at SS than flat (median 37.7 ps; 15.5 to 75.0 ps at FF);
+  on this path 25.5 ps is the derate and 13.2 ps the input slew
+  (runs/seventh_pass.rst). Every other partition input passes flat, the
+  next at +21.2 ps. Next: have the tile's ECO stage judge the paths into
+  and out of the partitions flat, with the partitions' netlists and
+  parasitics, instead of through the views.
 - Flat clock insertion and skew (T9 with P11): 467.6 to 602.7 ps at SS,
   skew 135.2 ps against 595 and 100 ps. The tile's registers spread
   99.9 ps once routed (54.4 ps at the tree stage) and each partition copy
