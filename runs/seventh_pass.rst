@@ -87,6 +87,8 @@ then the final stage and GDS. Its ECO stage has T9b's split rule
        violations, LVS and DRC clean, IR drop 0.945% VDD, 0.944% VSS,
        0.756% VDDA, power 383.8 mW, cell area 9,191.5 um2. Recorded in
        runs/signoff.csv (``--record``).
+   * - ``signoff run --release`` (same commit and layout)
+     - **SIGNOFF PASS**, 30 checks passed, ``record`` among them
    * - flat timing, T10 with P11 (``make own-flat-timing``)
      - FLAT TIMING FAIL by 1.7 ps on one endpoint: func at SS setup
        -1.7 ps, ``scan_in[13]`` into ``u_coset2``'s scan chain
@@ -199,10 +201,15 @@ a877616), under which P11 signs off and flat timing passes.
 The clean build
 ---------------
 
-A clean checkout of commit a877616 is being built into an empty folder
-(the stages of ``make signoff``: both levels to GDS, the partition's
-sign-off beside the tile's build, then the tile's sign-off, the own checks
-and the hand-off). Its results are not in this record.
+A clean checkout of commit a877616 is being built into an empty folder with
+the stages of ``make signoff``, one make at a time in the folder: both
+levels to GDS, the partition's sign-off (the command that ``make
+signoff-afft_coset`` runs) beside the tile's build, then the tile's
+sign-off, the own checks and the hand-off. Its partition is P11 again: the
+final database has the same sha256 as P11's, the views are identical, and
+its sign-off says SIGNOFF PASS (setup +51.8 ps, hold +8.0 ps). The tile had
+reached its ECO stage when this record was written (routing took 25
+minutes); its results are not in this record.
 
 Pictures and excerpts: runs/afft_tile_final.png is now T10's finished tile
 (T9's is kept as runs/afft_tile_t9_final.png); T10's verdict, clock slew,

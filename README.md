@@ -32,7 +32,8 @@ passes on it; its ECO stage at commit ee025a0 gives the same final database
 ECO stage at commit a48a897; with P11) says **SIGNOFF PASS** with nothing
 open (setup +12.2 ps at SS, hold +7.4 ps at FF, clock slew 52.3 ps at TT,
 port skew 21.2 ps, no router marker, DRC and LVS clean, IR drop 0.945% VDD,
-0.944% VSS, 0.756% VDDA; figures recorded in runs/signoff.csv). The
+0.944% VSS, 0.756% VDDA; figures recorded in runs/signoff.csv), and
+`signoff run --release` passes on it too. The
 partition's port budgets are those of T5 with P7: budgets renewed from the
 routed tile (run P13) could not be closed and were withdrawn. Flat clock
 insertion and skew miss their targets (T9 with P11: 467.6 to 602.7 ps at
@@ -44,7 +45,9 @@ flat). The layouts were built in steps across several commits
 (see How the build ran); a clean build of commit a877616 is under way and
 its results are not in this README. What changed in this pass and why is in
 runs/seventh_pass.rst. The figures below come from commit a48a897 (T10's
-ECO stage) and 7a827e5/265b4b2 (P11).
+ECO stage) and 7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with
+an empty HOME) passed at commit 222e72c in 12 minutes; the commit after it
+changes only records, the pending list's text and this README.
 
 ## Targets
 
