@@ -84,6 +84,20 @@ runs/signoff.csv) and of the project's own checks on their final layouts
 Power per bump is not a limit (design review F-3); the IR script reports it
 beside the drop.
 
+## Sensor
+
+The thermal and voltage sensor is a black box in the tile's GDS. Its
+targets, each from T10 with P11 (flat figures from the hand-off's sensor
+reports, in both modes):
+
+| target | measured | run |
+|---|---|---|
+| no cells and no signal shapes in the keep-out | 0 cells; no signal shape on M1 to M7 but the sensor's own nets in their corridor | T10, `make own-layout` |
+| request inputs: 250 ps setup, 50 ps hold on `pclk` (sensor Liberty) | setup slack +4,417.7 ps at SS, hold slack +10.8 ps at FF, in `func` and `shift` | T10 with P11, `make own-flat-timing` |
+| outputs: 1.2 ns from `pclk` (sensor Liberty) | into the APB result registers, setup slack +3,231.8 ps at SS, hold slack +1,184.4 ps at FF, in both modes | T10 with P11, `make own-flat-timing` |
+| VDDA connected, LVS clean | sign-off grid finds VDDA fed and connected; LVS passes | T10 sign-off |
+| VDDA static IR drop, at most 1.5% | 0.756% (5.29 mV at the sensor) | T10 sign-off |
+
 ## What is open
 
 - Flat timing (T10 with P11): setup -1.7 ps at SS in the func mode on one
