@@ -46,8 +46,8 @@ flat). The layouts were built in steps across several commits
 its results are not in this README. What changed in this pass and why is in
 runs/seventh_pass.rst. The figures below come from commit a48a897 (T10's
 ECO stage) and 7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with
-an empty HOME) passed at commit 222e72c in 12 minutes; the commit after it
-changes only records, the pending list's text and this README.
+an empty HOME) passed at commit 222e72c in 12 minutes; the commits after it
+change only records, the pending list's text and this README.
 
 ## Targets
 
