@@ -336,7 +336,10 @@ script that covers the row once it exists, and says "planned" before that.
        once routed, the partition's 71.9 ps, and the east copies' pins come
        34 to 50 ps after the west ones (runs/sixth_pass.rst). Missed by
        T5, T7 and T9 (T10, an ECO on T9's routes: 468.0 to 604.4 ps, skew
-       136.4 ps)
+       136.4 ps). The clean build T11 is the best so far: 476.0 to 594.9 ps,
+       insertion within 595 ps, skew 118.9 ps; its tree stage put the four
+       partition clock pins within 1.2 ps of each other, and after routing
+       the east copies' sinks come 29 to 47 ps after the west ones
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside

@@ -285,9 +285,20 @@ after it.
      - 0
      - 5,713.9
      - seventh_pass.rst
+   * - T11
+     - a877616 (clean build; partition identical to P11)
+     - afft_tile
+     - sign-off: every layout check passes (fails at a877616 only on its stale pending row and record); flat timing misses (setup -13.2 ps at SS, hold -4.4 ps at FF on 21 endpoints); flat insertion 476.0 to 594.9 ps, skew 118.9 ps
+     - +24.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,161.5
+     - seventh_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10 and P13 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13 and T11 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1

@@ -1,12 +1,12 @@
-T10, P13 and the clean build: the keep-out's edges, budgets from the routed tile
-=================================================================================
+T10, P13 and T11: the keep-out's edges, budgets from the routed tile, a clean build
+====================================================================================
 
 This pass takes T9b's last miss (runs/sixth_pass.rst) to its cause and signs
 off the tile: run T10 runs the ECO stage of commit a48a897 on T9's routed
 database with partition P11. It also renews the partition's port budgets
 from the routed tile (run P13, a clean build, which failed and was
-withdrawn) and starts a clean build of the committed flow into an empty
-build folder. Threads are pinned as before: 4, and 8 for detailed routing
+withdrawn), and builds the committed flow from a clean checkout into an
+empty build folder (run T11). Threads are pinned as before: 4, and 8 for detailed routing
 and the ECO stage.
 
 What changed, and why
@@ -86,7 +86,7 @@ then the final stage and GDS. Its ECO stage has T9b's split rule
        21.2 ps (``clk``, SS), data slew worst 0.314 ns at SS, 0 routing
        violations, LVS and DRC clean, IR drop 0.945% VDD, 0.944% VSS,
        0.756% VDDA, power 383.8 mW, cell area 9,191.5 um2. Recorded in
-       runs/signoff.csv (``--record``).
+       runs/signoff.csv (``--record``), later replaced by T11's.
    * - ``signoff run --release`` (same commit and layout)
      - **SIGNOFF PASS**, 30 checks passed, ``record`` among them
    * - flat timing, T10 with P11 (``make own-flat-timing``)
@@ -198,22 +198,91 @@ capturing flops, or the corner that each side was read at) was not worked
 out in this pass. The budgets go back to those of T5 with P7 (commit
 a877616), under which P11 signs off and flat timing passes.
 
-The clean build
----------------
+Run T11: the clean build
+------------------------
 
-A clean checkout of commit a877616 is being built into an empty folder with
-the stages of ``make signoff``, one make at a time in the folder: both
-levels to GDS, the partition's sign-off (the command that ``make
-signoff-afft_coset`` runs) beside the tile's build, then the tile's
-sign-off, the own checks and the hand-off. Its partition is P11 again: the
-final database has the same sha256 as P11's, the views are identical, and
-its sign-off says SIGNOFF PASS (setup +51.8 ps, hold +8.0 ps). The tile had
-reached its ECO stage when this record was written (routing took 25
-minutes); its results are not in this record.
+A clean checkout of commit a877616 was built into an empty folder with the
+stages of ``make signoff``, one make at a time in the folder: both levels to
+GDS (``make -j2``), the partition's sign-off (the command that ``make
+signoff-afft_coset`` runs) beside the tile's build, then ``make
+signoff-afft_tile`` (8 cores), ``make own-checks`` and ``make handoff``. Its
+partition is P11 again: the final database has the same sha256 as P11's,
+the views are identical, and its sign-off says SIGNOFF PASS (setup
++51.8 ps, hold +8.0 ps). Both levels took 2 hours 21 minutes to GDS (the
+partition 46 minutes, the tile's detailed route 25 and its ECO stage 46).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - grid
+     - M7 obstructed over the partitions; 16 strips along the keep-out's
+       edges
+   * - tree
+     - each partition clock pin at 208.5 to 209.7 ps; balance 300 delay
+       buffers in 111 groups and 139 in 88 leaves; tile registers 497.4 to
+       545.3 ps (spread 47.8 ps); setup +19.1 ps, hold +10.0 ps
+   * - global route
+     - tile registers 510.9 to 587.4 ps (spread 76.5 ps); setup +10.7 ps,
+       hold -13.8 ps (repaired in the ECO stage)
+   * - detailed route
+     - 0 markers
+   * - ECO round 1
+     - routed: setup +26.2 ps at SS alone, hold -18.9 ps at FF alone (664
+       under target), clock slew 57.5 ps at SS with no pin over 60 ps, 12
+       data pins over their limit. 1,940 cells on 3,690 nets, so every net
+       was routed again: 0 markers. Hold -1.0 ps at FF alone, 1 data pin
+       over its limit
+   * - ECO round 2
+     - 101 hold buffers, 1 repeater; 153 cells on 1,745 nets, rerouted
+       incrementally: 0 markers. Setup +24.1 ps at SS alone, hold +7.4 ps
+       at FF alone, clock slew 54.4 ps at SS, no data pin over its limit
+   * - final
+     - tile registers 491.0 to 580.2 ps at SS (spread 89.2 ps)
+   * - sign-off from the clean checkout (a877616)
+     - SIGNOFF FAIL on two bookkeeping items only: the pending list of
+       a877616 still named ``afft_tile:clocks``, which passes ("nothing
+       fails under the pending row"), and ``record`` compared setup with
+       T7's figure in that commit's runs/signoff.csv. Every check of the
+       layout passes: setup +24.1 ps at SS, hold +7.4 ps at FF, clock slew
+       47.8 ps at TT, port skew 17.4 ps, 0 routing violations, DRC and LVS
+       clean, IR drop 0.945% VDD, 0.944% VSS, 0.756% VDDA, power 383.7 mW,
+       cell area 9,161.5 um2.
+   * - sign-off of the same layout from commit 434b670 (whose flow files
+       equal a877616's; pending list and runs/signoff.csv as T10 left them)
+     - **SIGNOFF PASS**, 29 checks passed, none open; figures recorded in
+       runs/signoff.csv (``--record``), which now holds T11's
+   * - flat timing, T11 with P11
+     - FLAT TIMING FAIL: func at SS setup -13.2 ps on the same path as
+       T10 (``scan_in[13]`` into ``u_coset2``'s scan chain); at FF hold
+       -4.4 ps on 21 endpoints, paths from the tile's configuration and
+       broadcast registers into ``u_coset1`` and ``u_coset3`` (the east
+       copies); shift the same at FF. Setup at FF +192.3 ps, hold at SS
+       +12.2 ps, shift setup at SS +405.7 ps.
+   * - flat insertion
+     - 476.0 to 594.9 ps at SS: insertion within 595 ps for the first
+       time, skew 118.9 ps against 100 ps. Tile registers 482.0 to
+       571.2 ps (spread 89.2 ps); copies 0 and 2 (west) from 478.6 and
+       476.0 ps, copies 1 and 3 (east) from 523.0 and 507.8 ps, each
+       spread 71.9 ps.
+   * - own checks
+     - four-state reset simulation, scan shift through every chain, SLVT
+       share (0.1% flat), keep-out, floorplan, pins, utilization 47.95% and
+       IR per rail pass; ``make handoff`` finished
+       (``build/handoff/MANIFEST``)
+
+T11 shows that the committed flow rebuilds both levels from a clean
+checkout to layouts that pass every sign-off check, and that the stages run
+in about 2.5 hours plus sign-off. The flat misses are those that the views
+hide (see above): the hold misses at FF are on paths into the east copies'
+inputs, where the views leave out the derates as they do for setup; their
+size was not measured per pin for hold.
 
 Pictures and excerpts: runs/afft_tile_final.png is now T10's finished tile
-(T9's is kept as runs/afft_tile_t9_final.png); T10's verdict, clock slew,
+(T9's is kept as runs/afft_tile_t9_final.png), and T11's is
+runs/afft_tile_t11_final.png; T10's verdict, clock slew,
 port skew, IR per rail, worst setup path, ECO summary, flat timing with the
 path that misses and the same path at the tile's sign-off, flat insertion,
-and P13's ECO summary and sign-off failures are in
-runs/seventh_pass_excerpts.txt.
+P13's ECO summary and sign-off failures, and T11's sign-off verdicts, ECO
+summary, flat timing and insertion are in runs/seventh_pass_excerpts.txt.

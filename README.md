@@ -14,7 +14,8 @@ voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 The picture is the finished partition of run P11 (flow at commit 7a827e5,
 ECO stage at 265b4b2), which signs off: the register files along the west
 edge and the pin band on the east edge, at 47.95% of its rows. The finished
-tile of run T10, which signs off too, is in runs/afft_tile_final.png; T9's
+tile of run T10, which signs off too, is in runs/afft_tile_final.png, and
+that of the clean build T11 in runs/afft_tile_t11_final.png; T9's
 in runs/afft_tile_t9_final.png, T8's and T9b's in
 runs/afft_tile_t8_final.png and runs/afft_tile_t9b_final.png, T7's in
 runs/afft_tile_t7_final.png, the routed tile of run T6 in
@@ -24,45 +25,58 @@ runs/afft_tile_t5_final.png.
 
 **Status: both levels say SIGNOFF PASS, but the design is not signed off
 as a whole**, because two project checks across both levels miss: flat
-clock insertion and skew, and flat timing by 1.7 ps on one path. The partition: run P11 says **SIGNOFF PASS**
-(setup +51.8 ps, hold +8.0 ps, clock slew 41.3 ps at TT, port skew
-22.0 ps, IR drop 0.487%, DRC and LVS clean), and `signoff run --release`
-passes on it; its ECO stage at commit ee025a0 gives the same final database
-(run P12). The tile: run T10 (T9's grid, placement, tree and routes; its
-ECO stage at commit a48a897; with P11) says **SIGNOFF PASS** with nothing
-open (setup +12.2 ps at SS, hold +7.4 ps at FF, clock slew 52.3 ps at TT,
-port skew 21.2 ps, no router marker, DRC and LVS clean, IR drop 0.945% VDD,
-0.944% VSS, 0.756% VDDA; figures recorded in runs/signoff.csv), and
-`signoff run --release` passes on it too. The
-partition's port budgets are those of T5 with P7: budgets renewed from the
-routed tile (run P13) could not be closed and were withdrawn. Flat clock
-insertion and skew miss their targets (T9 with P11: 467.6 to 602.7 ps at
-SS, skew 135.2 ps, against 595 and 100 ps), after three attempts, and stay
-on signoff/pending. Flat timing of T10 with P11 misses setup by 1.7 ps at
-SS on one func-mode path, `scan_in[13]` into `u_coset2`'s scan chain, which
-the tile's sign-off reads at +28.0 ps at the partition's pin (T9: +5.3 ps
-flat). The layouts were built in steps across several commits
-(see How the build ran); a clean build of commit a877616 is under way and
-its results are not in this README. What changed in this pass and why is in
-runs/seventh_pass.rst. The figures below come from commit a48a897 (T10's
-ECO stage) and 7a827e5/265b4b2 (P11). CI (`make test` on a fresh clone with
-an empty HOME) passed at commit 222e72c in 12 minutes; the commits after it
-change only records, the pending list's text and this README.
+clock skew, and flat timing on paths into the partitions.
+
+- Partition: run P11 says **SIGNOFF PASS** (setup +51.8 ps, hold +8.0 ps,
+  clock slew 41.3 ps at TT, port skew 22.0 ps, IR drop 0.487%, DRC and LVS
+  clean), and `signoff run --release` passes on it. A clean build of commit
+  a877616 gives the same final database (sha256) and the same views.
+- Tile, run T10 (T9's grid, placement, tree and routes; its ECO stage at
+  commit a48a897; with P11): **SIGNOFF PASS** with nothing open (setup
+  +12.2 ps at SS, hold +7.4 ps at FF, clock slew 52.3 ps at TT, port skew
+  21.2 ps, no router marker, DRC and LVS clean, IR drop 0.945% VDD, 0.944%
+  VSS, 0.756% VDDA), and `signoff run --release` passes on it too.
+- Tile, run T11, the clean build: a clean checkout of a877616, built into
+  an empty folder with the stages of `make signoff` (2 hours 21 minutes to
+  GDS for both levels). Every check of its layout passes sign-off (setup
+  +24.1 ps, hold +7.4 ps, clock slew 47.8 ps, port skew 17.4 ps, IR as
+  T10's); the run at a877616 itself said SIGNOFF FAIL only on that commit's
+  stale pending row and recorded figures, which later commits renew
+  (signed off again from commit 434b670, whose flow files equal a877616's:
+  **SIGNOFF PASS**, figures recorded in runs/signoff.csv).
+- Flat across both levels: timing misses on paths into the partitions
+  (T10: setup -1.7 ps at SS on one path; T11: setup -13.2 ps on that path
+  and hold -4.4 ps at FF on 21 paths into the east copies). The
+  partition's Liberty views leave out the SDC's derates and the input
+  slew, so the tile alone reads these paths 18 to 100 ps better than flat
+  (measured on T10). Clock insertion is within 595 ps for the first time
+  in T11 (476.0 to 594.9 ps at SS), but skew is 118.9 ps against 100 ps,
+  and stays on signoff/pending after three earlier attempts.
+- The partition's port budgets are those of T5 with P7: budgets renewed
+  from the routed tile (run P13) could not be closed and were withdrawn.
+
+What changed in this pass and why is in runs/seventh_pass.rst. The targets
+table below gives T10's figures (ECO stage at a48a897) and P11's
+(7a827e5/265b4b2), with T11's where they differ in kind. CI (`make test` on
+a fresh clone with an empty HOME) passed at commit 222e72c in 12 minutes;
+the commits after it change only records, the pending list and this
+README.
 
 ## Targets
 
-Figures of the sign-off runs of P11 and T10 (both recorded in
-runs/signoff.csv) and of the project's own checks on their final layouts
-(flat timing and insertion from the two sign-off extractions).
+Figures of the sign-off runs of P11 and T10 and of the project's own
+checks on their final layouts (flat timing and insertion from the two
+sign-off extractions), with T11's where noted; runs/signoff.csv holds P11's
+and T11's.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | codeword period (bench, `out_tready` high) | at most 3,400 cycles | 3,348 (P11 and T10 sign-off benches) | met |
-| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile +12.2 ps, `out_tready` to a spare clock gate (T10 sign-off); flat -1.7 ps on one path, `scan_in[13]` into `u_coset2`'s scan chain in func mode (T10 with P11; T9 +5.3 ps on the same path) | met at each level; missed flat by 1.7 ps |
-| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile +7.4 ps at FF (T10 sign-off); flat +9.4 ps at SS and +0.7 ps at FF (T10 with P11) | met |
+| core clock at SS, setup | 1.0 GHz | partition +51.8 ps (P11 sign-off); tile +12.2 ps, `out_tready` to a spare clock gate (T10 sign-off); flat -1.7 ps on one path, `scan_in[13]` into `u_coset2`'s scan chain in func mode (T10 with P11; T9 +5.3 ps, T11 -13.2 ps on the same path) | met at each level; missed flat |
+| hold | 0 ps at every corner | partition +8.0 ps at FF (P11 sign-off); tile +7.4 ps at FF (T10 and T11 sign-off); flat +9.4 ps at SS and +0.7 ps at FF (T10 with P11), -4.4 ps at FF on 21 paths into the east copies (T11 with P11) | met in T10, missed flat in T11 |
 | shift mode at SS | 100 MHz | partition setup +3.37 ns (P11); tile setup +383.2 ps and hold +13.1 ps at SS (T10 sign-off); flat setup +383.1 ps, hold +9.4 ps (T10 with P11) | met |
-| clock insertion, port to any sink | at most 595 ps | flat at SS, T9 with P11: 467.6 to 602.7 ps (T10: 468.0 to 604.4 ps); tile registers up to 604.4 ps, latest `u_taylor.u_stream.group_word[117]` | open |
-| clock skew | at most 100 ps | flat 135.2 ps (T9 with P11; T10 136.4 ps); tile registers 99.9 ps; each partition copy 71.9 ps; east copies' pins 34 to 50 ps after the west ones | open |
+| clock insertion, port to any sink | at most 595 ps | flat at SS, T11 with P11: 476.0 to 594.9 ps (T10: 468.0 to 604.4 ps, latest `u_taylor.u_stream.group_word[117]`) | met in T11, missed in T10 |
+| clock skew | at most 100 ps | flat 118.9 ps (T11 with P11; T10 136.4 ps, T9 135.2 ps); tile registers 89.2 ps (T11); each partition copy 71.9 ps; east copies' sinks 29 to 47 ps after the west ones | open |
 | clock slew at TT | at most 60 ps | partition 41.3 ps (P11 sign-off); tile 52.3 ps (T10 sign-off; T9 70.5 ps) | met |
 | port skew | at most 50 ps | partition 22.0 ps (P11 sign-off); tile 21.2 ps (T10 sign-off) | met |
 | data slew and port buffers | 0.32 ns, a buffer at every port | partition met (P11 sign-off); tile worst 0.314 ns at SS, port buffers met (T10 sign-off) | met |
@@ -100,32 +114,32 @@ reports, in both modes):
 
 ## What is open
 
-- Flat timing (T10 with P11): setup -1.7 ps at SS in the func mode on one
-  path, from the port `scan_in[13]` into `u_coset2`'s scan chain
-  (`u_twiddle.g_entry[3].value[11]`, pin SI); the next path has +18.4 ps,
-  and every other mode and corner passes. The tile's sign-off reads the
-  same path +28.0 ps at the partition's pin (T9: +35.1 ps there and
-  +5.3 ps flat). The gap is in the partition's Liberty views: the model
-  writer sets the SDC's 5% derates aside while it characterises, and the
-  views assume 0 ps input slew. Measured on T10 with P11, the tile alone
-  reads setup at every one of the 1,340 partition input pins 18.0 to
-  100.0 ps better at SS than flat (median 37.7 ps; 15.5 to 75.0 ps at FF);
-  on this path 25.5 ps is the derate and 13.2 ps the input slew
-  (runs/seventh_pass.rst). Every other partition input passes flat, the
-  next at +21.2 ps. Next: have the tile's ECO stage judge the paths into
-  and out of the partitions flat, with the partitions' netlists and
-  parasitics, instead of through the views.
-- Flat clock insertion and skew (T9 with P11): 467.6 to 602.7 ps at SS,
-  skew 135.2 ps against 595 and 100 ps. The tile's registers spread
-  99.9 ps once routed (54.4 ps at the tree stage) and each partition copy
-  71.9 ps from its pin; the east copies' clock pins come 34 to 50 ps after
+- Flat timing: T10 with P11 misses setup by 1.7 ps at SS in the func mode
+  on one path, from the port `scan_in[13]` into `u_coset2`'s scan chain
+  (`u_twiddle.g_entry[3].value[11]`, pin SI); T11 misses the same path by
+  13.2 ps, and hold at FF by up to 4.4 ps on 21 paths from the tile's
+  configuration and broadcast registers into `u_coset1` and `u_coset3`.
+  The tile's sign-off reads the T10 path +28.0 ps at the partition's pin.
+  The gap is in the partition's Liberty views: the model writer sets the
+  SDC's 5% derates aside while it characterises, and the views assume
+  0 ps input slew. Measured on T10 with P11, the tile alone reads setup at
+  every one of the 1,340 partition input pins 18.0 to 100.0 ps better at
+  SS than flat (median 37.7 ps; 15.5 to 75.0 ps at FF); on the T10 path
+  25.5 ps is the derate and 13.2 ps the input slew
+  (runs/seventh_pass.rst). Hold through the views was not measured per
+  pin. Next: have the tile's ECO stage judge the paths into and out of the
+  partitions flat, with the partitions' netlists and parasitics, instead
+  of through the views.
+- Flat clock skew (T11 with P11): 118.9 ps at SS against 100 ps, with
+  insertion 476.0 to 594.9 ps now within 595 ps. The tile's registers
+  spread 89.2 ps once routed (47.8 ps at the tree stage) and each partition
+  copy 71.9 ps from its pin; the east copies' sinks come 29 to 47 ps after
   the west ones. Missed by T5, T7 and T9, each a different approach (the
   matched trunk and one target latency, then leaf buffers at their flops'
-  centre, then far flops moved to nearer leaves), so it stays on the
-  pending list with T9's figure. T10, an ECO on T9's routes, reads 468.0
-  to 604.4 ps, skew 136.4 ps. Next would be a tile tree balanced on the
-  routed layout rather than the placement estimate, and the two trunk
-  lanes matched once routed.
+  centre, then far flops moved to nearer leaves), and by T10 (136.4 ps)
+  and T11, so it stays on the pending list with T11's figure. Next would
+  be a tile tree balanced on the routed layout rather than the placement
+  estimate, and the two trunk lanes matched once routed.
 - Partition budgets still come from T5 with P7. Budgets renewed from T9
   with P11 (commit d9e6d96) moved the broadcast hold budget from -9 to
   -40 ps, set by the late east copies; a clean build with them (run P13)
@@ -157,11 +171,13 @@ reports, in both modes):
   T7's synthesis and T8 from T7's routes, each in a folder of its own.
   P13 is a clean checkout of d9e6d96 built into an empty folder; its tile
   build stopped at once because a second make in the same folder raced it
-  on a stamp file, and it was not restarted. A clean build of a877616 into
-  an empty folder is under way: its partition is P11 again (the same
-  final database, sha256, and the same views), and its tile had not
-  finished when this README was written. `make signoff` from a clean
-  checkout has therefore not yet been seen to finish.
+  on a stamp file, and it was not restarted. T11 is a clean checkout of
+  a877616 built into an empty folder by the stages of `make signoff` run
+  one after another (`make -j2` of both levels' GDS, the partition's
+  sign-off command beside the tile's build, `make signoff-afft_tile` on 8
+  cores, `make own-checks`, `make handoff`), not by the `make signoff`
+  target itself; its layout was signed off again from a checkout of
+  434b670, whose flow files equal a877616's.
 
 ## Tools
 
