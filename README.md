@@ -58,9 +58,8 @@ clock skew, and flat timing on paths into the partitions.
 What changed in this pass and why is in runs/seventh_pass.rst. The targets
 table below gives T10's figures (ECO stage at a48a897) and P11's
 (7a827e5/265b4b2), with T11's where they differ in kind. CI (`make test` on
-a fresh clone with an empty HOME) passed at commit 222e72c in 12 minutes;
-the commits after it change only records, the pending list and this
-README.
+a fresh clone with an empty HOME) passed at commits 222e72c and 80a93d6,
+in 12 minutes each; the commit after 80a93d6 changes only this line.
 
 ## Targets
 
