@@ -59,7 +59,7 @@ What changed in this pass and why is in runs/seventh_pass.rst. The targets
 table below gives T10's figures (ECO stage at a48a897) and P11's
 (7a827e5/265b4b2), with T11's where they differ in kind. CI (`make test` on
 a fresh clone with an empty HOME) passed at commits 222e72c and 80a93d6,
-in 12 minutes each; the commit after 80a93d6 changes only this line.
+in 12 minutes each; the commits after 80a93d6 change only this README.
 
 ## Targets
 
@@ -92,7 +92,7 @@ and T11's.
 | line and branch coverage | at least 90% | 100% and 100% (P11 sign-off) | met |
 | partition size | about 26,000 cells | 35,850 synthesized, 38,567 placed (P11) | recorded |
 | tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
-| all levels | about 120,000 cells, 40 SRAMs | 206,291 placed standard cells in T5, 40 SRAMs | recorded |
+| all levels | about 120,000 cells, 40 SRAMs | 167,202 cells over both levels, the four copies counted (T11 sign-off's count), 40 SRAMs | recorded |
 
 Power per bump is not a limit (design review F-3); the IR script reports it
 beside the drop.
