@@ -92,7 +92,7 @@ and T11's.
 | line and branch coverage | at least 90% | 100% and 100% (P11 sign-off) | met |
 | partition size | about 26,000 cells | 35,850 synthesized, 38,567 placed (P11) | recorded |
 | tile's own size | about 16,000 plus FIFO | 38,836 synthesized | recorded |
-| all levels | about 120,000 cells, 40 SRAMs | 167,202 cells over both levels, the four copies counted (T11 sign-off's count), 40 SRAMs | recorded |
+| all levels | about 120,000 cells, 40 SRAMs | 167,202 cells over all levels, as the T11 sign-off counts them (its all_levels_cells figure); 208,145 placed cells flat with the four copies, taps included (T11 SLVT check); 40 SRAMs | recorded |
 
 Power per bump is not a limit (design review F-3); the IR script reports it
 beside the drop.
