@@ -78,8 +78,10 @@ then the final stage and GDS. Its ECO stage has T9b's split rule
    * - final
      - setup +11.9 ps, hold +7.4 ps; tile registers 513.4 to 613.2 ps at
        SS (spread 99.9 ps), latest ``u_taylor.u_stream.group_word[117]``
-   * - sign-off (commit a877616; the tile's checks read no file that
-       changed after a48a897)
+   * - sign-off (started at commit d9e6d96, with the stale
+       ``afft_tile:clocks`` row already taken off the pending list in the
+       working tree, as c293c36 later committed it; the tile's checks read
+       none of the partition budgets that d9e6d96 and a877616 changed)
      - **SIGNOFF PASS**, 29 checks passed, none open. Setup +12.2 ps at SS
        (``out_tready`` into a spare clock gate's enable), hold +7.4 ps at
        FF, clock slew 52.3 ps at TT with no pin over 60 ps, port skew
@@ -87,7 +89,9 @@ then the final stage and GDS. Its ECO stage has T9b's split rule
        violations, LVS and DRC clean, IR drop 0.945% VDD, 0.944% VSS,
        0.756% VDDA, power 383.8 mW, cell area 9,191.5 um2. Recorded in
        runs/signoff.csv (``--record``), later replaced by T11's.
-   * - ``signoff run --release`` (same commit and layout)
+   * - ``signoff run --release`` (same layout, started at commit a877616
+       with the pending list and runs/signoff.csv as c293c36 committed
+       them)
      - **SIGNOFF PASS**, 30 checks passed, ``record`` among them
    * - flat timing, T10 with P11 (``make own-flat-timing``)
      - FLAT TIMING FAIL by 1.7 ps on one endpoint: func at SS setup

@@ -59,7 +59,8 @@ What changed in this pass and why is in runs/seventh_pass.rst. The targets
 table below gives T10's figures (ECO stage at a48a897) and P11's
 (7a827e5/265b4b2), with T11's where they differ in kind. CI (`make test` on
 a fresh clone with an empty HOME) passed at commits 222e72c and 80a93d6,
-in 12 minutes each; the commits after 80a93d6 change only this README.
+in 12 minutes each; the commits after 80a93d6 change only this README and
+the run record.
 
 ## Targets
 
@@ -147,7 +148,9 @@ reports, in both modes):
   failed. They were withdrawn (a877616). Flat hold of T9 and T10 with P11
   passes on those same inputs (+0.3 and +0.7 ps at FF), so the renewed
   budget is more pessimistic than the flat run it came from; why was not
-  worked out.
+  worked out. In T11, whose tile differs, flat hold misses by up to
+  4.4 ps at FF on 21 paths into the east copies, 13 from broadcast and 8
+  from configuration registers (see flat timing above).
 - The ECO stage's rounds of more than 2,000 edited nets route every net
   again (about 40 minutes at the tile), and a round whose reroute leaves
   more markers than it started with routes everything once more.
@@ -164,9 +167,12 @@ reports, in both modes):
   and GDS; T9's grid, placement, tree and routes ran at commits b8112f3
   and 0dbb224 with P11's views as written then, and T10's ECO stage and
   sign-off read P11's views rewritten without the output load (8f4c22e).
-  T10's sign-off ran from the main checkout at commit a877616 (the tile's
-  checks read no file that changed after a48a897) with build/ linked to
-  T10's folder and the partition's P11 sign-off beside it. T9 started from
+  T10's sign-off ran from the main checkout, started at commit d9e6d96
+  with the stale pending row already removed in the working tree (committed
+  in c293c36), and its release run at a877616 with the pending list and
+  runs/signoff.csv as c293c36 committed them; the tile's checks read none
+  of the partition budgets that those two commits change. build/ was
+  linked to T10's folder, with the partition's P11 sign-off beside it. T9 started from
   T7's synthesis and T8 from T7's routes, each in a folder of its own.
   P13 is a clean checkout of d9e6d96 built into an empty folder; its tile
   build stopped at once because a second make in the same folder raced it
