@@ -99,7 +99,7 @@ $(COSET)/place.odb: $(COSET)/place.stamp $(COSET)/pdn.odb
 COSET_VIEW_SOURCE ?= final
 COSET_VIEW_STAGE = $(if $(filter final,$(COSET_VIEW_SOURCE)),finish,$(COSET_VIEW_SOURCE))
 
-$(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(COSET)/$(COSET_VIEW_STAGE).stamp FORCE
+$(COSET)/abstract.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(TCL)/view_margins.tcl $(COSET)/$(COSET_VIEW_STAGE).stamp FORCE
 	$(hash_inputs)
 $(PARTITION_VIEWS)/afft_coset.lef: $(COSET)/abstract.stamp $(COSET)/$(COSET_VIEW_SOURCE).odb
 	$(call run_stage,afft_coset,abstract_slow,abstract.tcl,$(COSET_ENV) VIEWS_DIR=$(PARTITION_VIEWS) VIEW_SOURCE=$(COSET_VIEW_SOURCE) CORNERS=slow SDC_OMIT_DRIVERS=1)
@@ -283,7 +283,7 @@ $(TILE)/final.gds: $(TILE)/final.odb $(COSET)/final.gds
 .PHONY: views-afft_tile
 views-afft_tile: $(TILE)/views/afft_tile.lef
 
-$(TILE)/views.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(TILE)/finish.stamp FORCE
+$(TILE)/views.stamp: $(COMMON_TCL) $(TCL)/abstract.tcl $(TCL)/view_margins.tcl $(TILE)/finish.stamp FORCE
 	$(hash_inputs)
 $(TILE)/views/afft_tile.lef: $(TILE)/views.stamp $(TILE)/final.odb
 	$(call run_stage,afft_tile,views_slow,abstract.tcl,$(TILE_ENV) VIEWS_DIR=$(TILE)/views VIEW_SOURCE=final CORNERS=slow SDC_OMIT_DRIVERS=1)

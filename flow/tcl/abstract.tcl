@@ -53,7 +53,30 @@ switch $source {
 # writer would otherwise fold into every arc.
 set corner [lindex $corners 0]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level $::env(VIEWS_DIR)/${level}_$corner.lib
+file mkdir $build_dir/views_raw
+set raw $build_dir/views_raw/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $raw
+
+# VIEW MARGINS
+# The view as written leaves out the derates and the input slew that flat
+# timing applies inside the block (flow/tcl/view_margins.tcl); the margins
+# measured here go into its setup and hold constraints. The input slew is the
+# 90th percentile of the slews at the partition input pins of the four copies
+# in the routed tile of run T11 (signoff's extraction), rounded up.
+source [file dirname [info script]]/view_margins.tcl
+set input_slew [dict get {slow 75 fast 55 typical 60} $corner]
+set margins [view_margins $input_slew]
+view_margins_write $::env(VIEWS_DIR)/${level}_${corner}_margins.txt $margins $corner $input_slew
+set changed [view_patch $raw $::env(VIEWS_DIR)/${level}_$corner.lib $margins]
+set largest 0.0
+dict for {pin by_check} $margins {
+  dict for {check by_edge} $by_check {
+    dict for {edge margin} $by_edge {
+      set largest [expr {max($largest, $margin)}]
+    }
+  }
+}
+puts "VIEW MARGINS $corner: [dict size $margins] pins, $changed constraints changed, largest [format %.1f $largest] ps"
 
 # PHYSICAL VIEW
 if {$corner eq "slow"} {
