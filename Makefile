@@ -1,4 +1,4 @@
-.PHONY: all test model vectors rtl-package four-state units bench mutants front-end power-copies \
+.PHONY: all test model vectors rtl-package four-state view-patch units bench mutants front-end power-copies \
 	early early-afft_coset early-afft_tile ci-flow picture clean
 
 PYTHON ?= python3
@@ -21,6 +21,9 @@ vectors:
 # OWN SIMULATIONS
 four-state:
 	sh tests/four_state.sh
+
+view-patch:
+	tclsh tests/view_patch.tcl
 
 # SIGN-OFF, FRONT END
 # Both levels share the tile's bench; the partition's power comes from u_coset2,
@@ -162,7 +165,7 @@ picture:
 # on its synthesized netlist.
 ci-flow: place-afft_coset check-floorplan-afft_coset early
 
-test: model four-state bench
+test: model four-state view-patch bench
 	$(MAKE) -j 3 --no-print-directory mutants ci-flow COSET_VIEW_SOURCE=place
 
 include flow/synth.mk
