@@ -65,7 +65,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $raw
 # in the routed tile of run T11 (signoff's extraction), rounded up.
 source [file dirname [info script]]/view_margins.tcl
 set input_slew [dict get {slow 75 fast 55 typical 60} $corner]
-set margins [view_margins $input_slew]
+set margins [view_margins $input_slew [view_related $raw]]
 view_margins_write $::env(VIEWS_DIR)/${level}_${corner}_margins.txt $margins $corner $input_slew
 set changed [view_patch $raw $::env(VIEWS_DIR)/${level}_$corner.lib $margins]
 set largest 0.0

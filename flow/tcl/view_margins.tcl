@@ -41,11 +41,29 @@ proc view_slacks {ports kind {result {}}} {
   return $result
 }
 
+# Clock pin of each constrained pin in a Liberty view: dict pin -> clock pin.
+proc view_related {raw} {
+  set stream [open $raw r]
+  set related [dict create]
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> clock_pin]} {
+      set last $clock_pin
+    } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line]} {
+      dict set related $pin $last
+    }
+  }
+  close $stream
+  return $related
+}
+
 # Measure the margins; leaves the derates unset and the inputs at 0 ps slew.
 # Setup is measured at the given input slew; hold at 0 ps, since a slower
 # input edge only delays the data and so helps hold, and the view's 0 ps is
 # the bound. Returns dict port -> {setup|hold} -> {rise|fall} -> margin in ps.
-proc view_margins {slew_ps} {
+proc view_margins {slew_ps related} {
   set sources {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -65,7 +83,9 @@ proc view_margins {slew_ps} {
   # charged to the block here although the upper level launches the data
   # from its own registers. Each timed input is timed from its own clock's
   # ideal edge instead, so that only the block's own paths differ between
-  # the sessions. Inputs with no timed path keep no margin.
+  # the sessions. An input with no clock of its own (an asynchronous reset
+  # under set_max_delay) is timed from the clock of its view constraint.
+  # Inputs with no timed path keep no margin.
   set timed {}
   foreach port $ports {
     set clock ""
@@ -75,6 +95,16 @@ proc view_margins {slew_ps} {
       if {$start ne "" && $start ne "NULL"} {
         set clock $start
         break
+      }
+    }
+    set name [get_full_name $port]
+    if {$clock eq "" && [dict exists $related $name]} {
+      foreach candidate [all_clocks] {
+        foreach source [get_property $candidate sources] {
+          if {[get_full_name $source] eq [dict get $related $name]} {
+            set clock $candidate
+          }
+        }
       }
     }
     if {$clock eq ""} continue
