@@ -354,24 +354,24 @@ script that covers the row once it exists, and says "planned" before that.
        levels.
      - ``make own-flat-timing`` in both modes at SS and FF; partition
        sign-off of its port budgets.
-     - open: flat timing passed in both modes at SS and FF on T9 with P11
-       (func setup +5.3 ps and hold +11.4 ps at SS, hold +0.3 ps at FF), and
-       on T10 with P11 misses func setup at SS by 1.7 ps on one path,
-       ``scan_in[13]`` into ``u_coset2``'s scan chain, which the tile's
-       sign-off reads at +28.0 ps at the partition's pin. The partition's
-       views leave out the 5% derates and the input slew, so the tile alone
-       reads every partition input 18 to 100 ps better at SS than flat
-       (runs/seventh_pass.rst). Two causes of T7's flat misses
-       were found and mended at the tile: the partition's views carried its
-       SDC's 10 fF output load in every clock-to-output arc (51 ps at SS),
+     - closed: flat timing passes in both modes at SS and FF on T12 with
+       P14, the clean build of commit 272c7fd (func setup +30.1 ps, hold
+       +12.2 ps at SS and +7.8 ps at FF; runs/eighth_pass.rst). T10 and
+       T11 had missed on paths into the partitions (setup -1.7 and
+       -13.2 ps on ``scan_in[13]`` into ``u_coset2``, hold -4.4 ps at FF
+       into the east copies), because the partition's views leave out its
+       5% derates and the input slew, so the tile alone read every
+       partition input 18 to 100 ps better at SS than flat
+       (runs/seventh_pass.rst). The views now carry that share in each
+       setup and hold constraint, measured pin by pin in the stage that
+       writes them. Two earlier causes were mended at the tile: the views
+       carried the SDC's 10 fF output load in every clock-to-output arc,
        and they hold late delays only, so the tile's ECO stage holds paths
        from partition outputs to a target raised by 22 ps (SS) and 10 ps
        (FF). The budgets are still generated from T5 with P7 (``make
        partition-budgets``), with a 300 ps floor on the configuration
-       inputs; P11 signs off against them. Budgets renewed from T9 with P11
-       moved the broadcast hold budget from -9 to -40 ps; a clean build
-       with them (P13) failed hold (-22.7 ps at FF) and setup (-4.5 ps),
-       and they were withdrawn
+       inputs; P14 signs off against them. Budgets renewed from T9 with
+       P11 (run P13) failed and were withdrawn
    * - R5-1
      - IR percentages were taken against 0.70 V while the targets are set at
        SS (0.63 V). 12.6 mV on VSS is 1.80% of 0.70 V but 2.00% of 0.63 V.

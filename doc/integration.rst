@@ -12,8 +12,8 @@ design in *Ainslie-AFFT specification*.
 
 These notes describe the tile of the current plan, whose outline follows from
 the resized partition (*Ainslie-AFFT specification*, Floorplan). Figures
-measured on a layout come from the signed-off tile run T10 with the partition
-run P11 inside, and each names the run that made it.
+measured on a layout come from tile run T12 with partition run P14 inside,
+the clean build of commit 272c7fd, and each names the run that made it.
 
 Views
 -----
@@ -66,16 +66,25 @@ Views
   SS and 9.2 ps at FF on the result outputs (runs T7 and P11). The tile's
   ECO stage holds those paths to a target raised by 22 and 10 ps, and flat
   timing is the check.
-- The Liberty views carry no OCV derate and assume an ideal input slew.
-  The model writer sets the SDC's 5% derates aside while it characterises,
-  and the views are written without driving cells, so every setup
-  constraint at an input is the nominal margin at 0 ps slew. At the
-  partition's 1,340 input pins (four copies) the tile alone therefore reads
-  setup 18.0 to 100.0 ps better at SS than flat (median 37.7 ps), and 15.5
-  to 75.0 ps at FF (T10 with P11). About 26 ps of it at SS is the derate,
-  and most of the rest grows with the input slew at the pin, up to 236 ps
-  on ``rst_n``. The tile's own views have the same property, so a chip
-  that reads them must allow for both, or time the tile flat.
+- The model writer sets the SDC's derates aside while it characterises, and
+  every constraint at an input is a scalar for 0 ps input slew. Both
+  levels' views therefore carry a margin in each setup and hold constraint,
+  pin by pin and edge by edge: the difference between the level's worst
+  slack from that pin as the view times it and as flat timing does, with
+  the SDC's derates and, for setup, an input slew of 75 ps at SS, 55 ps at
+  FF and 60 ps at TT (the 90th percentile at the partition pins of run
+  T11). On the partition they come to 35 to 62 ps of setup and 17 to 36 ps
+  of hold at SS, and 18 to 37 ps and 11 to 19 ps at FF. The margins are
+  written beside each view in the build (``LEVEL_CORNER_margins.txt``), and
+  the views as written under ``views_raw``.
+- Where the slew at a pin is well above the one assumed, the view is still
+  optimistic. Against the gaps measured pin by pin on T10 with P11, the
+  partition's SS setup margin falls short at 36 of 1,340 pins, by up to
+  47.6 ps (``rst_n``, ``cfg_valid`` and ``res_credit``, with 170 to 236 ps
+  of slew and 120 ps or more of flat slack), and exceeds the gap at the
+  rest by a median of 15.8 ps. Clock-to-output arcs get no margin, since the
+  upper level's cell derate applies to them as a whole, and the clock pin is
+  characterised at 0 ps slew. Flat timing remains the check.
 - The SDC files source the sign-off command's ``sdc.tcl``, whose
   ``at_mean_arrival`` gives the mean register clock arrival from which every
   port budget counts.
@@ -169,11 +178,11 @@ tile at SS, measured with the SDC's 5% late derate.
 Neighbours on the shared grid must be built to the same target latency,
 because every port budget counts from the mean clock arrival at our port
 registers. A neighbour with more insertion than ours loses the difference from
-its budget, and one with less gains it at setup and loses it at hold. In T10
-that mean is 527.8 ps at SS, 393.2 ps at TT and 319.2 ps at FF for ``clk``,
-and 176.0 ps at SS for ``pclk`` (T10 sign-off).
+its budget, and one with less gains it at setup and loses it at hold. In T12
+that mean is 553.4 ps at SS, 410.2 ps at TT and 330.5 ps at FF for ``clk``,
+and 169.4 ps at SS for ``pclk`` (T12 sign-off).
 
-.. list-table:: Flat insertion of T10 with P11, min to max (spread) in ps
+.. list-table:: Flat insertion of T12 with P14, min to max (spread) in ps
    :header-rows: 1
 
    * - sinks
@@ -183,43 +192,44 @@ and 176.0 ps at SS for ``pclk`` (T10 sign-off).
      - FF
    * - every flop and SRAM clock pin
      - 30,868
-     - 468.0 to 604.4 (136.4)
-     - 375.3 to 479.0 (103.7)
-     - 305.3 to 419.4 (114.1)
+     - 462.3 to 630.6 (168.3)
+     - 368.9 to 475.2 (106.3)
+     - 315.3 to 399.5 (84.2)
    * - tile registers and SRAMs
      - 11,984
-     - 504.5 to 604.4 (99.9)
-     - 376.5 to 467.0 (90.5)
-     - 305.3 to 390.8 (85.5)
+     - 542.1 to 630.6 (88.6)
+     - 401.4 to 475.2 (73.8)
+     - 322.9 to 395.2 (72.3)
    * - ``u_coset0`` (SW)
      - 4,721
-     - 468.0 to 539.9 (71.9)
-     - 375.3 to 432.0 (56.7)
-     - 322.4 to 374.4 (52.0)
+     - 462.3 to 534.2 (71.9)
+     - 368.9 to 425.5 (56.7)
+     - 315.3 to 367.3 (52.0)
    * - ``u_coset1`` (SE)
      - 4,721
-     - 519.3 to 591.2 (71.9)
-     - 422.3 to 479.0 (56.7)
-     - 367.4 to 419.4 (52.0)
+     - 499.2 to 571.1 (71.9)
+     - 402.5 to 459.2 (56.7)
+     - 347.5 to 399.5 (52.0)
    * - ``u_coset2`` (NW)
      - 4,721
-     - 469.4 to 541.3 (71.9)
-     - 376.6 to 433.3 (56.7)
-     - 323.7 to 375.7 (52.0)
+     - 464.7 to 536.6 (71.9)
+     - 371.2 to 427.9 (56.7)
+     - 317.8 to 369.8 (52.0)
    * - ``u_coset3`` (NE)
      - 4,721
-     - 506.4 to 578.3 (71.9)
-     - 409.8 to 466.5 (56.7)
-     - 355.2 to 407.2 (52.0)
+     - 495.9 to 567.8 (71.9)
+     - 399.3 to 456.0 (56.7)
+     - 344.4 to 396.4 (52.0)
 
-T10 misses both limits at SS, so flat insertion is still open. The latest
-sink is a Taylor stream register (``u_taylor.u_stream.group_word[117]``).
-The tile's registers and SRAMs stay within 100 ps of each other, and so does
-each partition copy, but the east copies' sinks arrive 37.0 to 51.3 ps after
-the west copies'. Each copy's sinks are shifted as a whole, which points to
-the trunk before the partition clock pins. T10 uses the matched trunk of the
-current plan (*Ainslie-AFFT design review*, F-5). ``pclk`` has no insertion
-limit.
+T12 misses both limits at SS and TT, so flat insertion is still open; the
+best run, T11 with P11, read 476.0 to 594.9 ps (118.9 ps) at SS. The latest
+sink is a result register of the output stage
+(``u_stream_out.g_coset[1].g_entry[9].data_q[58]``). Each partition copy
+stays within 72 ps, but the east copies' sinks arrive 31 to 37 ps after the
+west copies' by their means, and the tile's registers come after all four:
+the tree stage balanced them to the latest gated group, which one late leaf
+made 48 ps later than in T11 (runs/eighth_pass.rst). ``pclk`` has no
+insertion limit.
 
 Port budgets
 ------------
@@ -314,7 +324,7 @@ The sensor is a 24 x 24 um macro at the die centre, body x 173.952 to
 197.952 um and y 138.432 to 162.432 um. Its 6 um keep-out, x 167.952 to
 203.952 and y 132.432 to 168.432 um, holds no cells, and no signal shapes on
 M1 to M7 apart from the sensor's own nets in a corridor south of its pin row.
-Only VDDA and VSS straps cross it on M8. In T10 the keep-out holds no cell
+Only VDDA and VSS straps cross it on M8. In T12 the keep-out holds no cell
 and no signal shape outside that corridor (own layout check). The tile GDS
 leaves the sensor cell empty, so the sensor's layout from its owners must be
 merged at the chip, and LVS of the merged tile must connect VDDA.
@@ -382,76 +392,74 @@ the sensor and the synchronizer flops are not on the chains.
 Every clock gate opens while ``scan_en`` is high, so every gated register
 shifts. The tester has 6 ns of the 10 ns shift period at every chain end. The
 project's scan shift simulation flushes all 21 chains on the final netlists
-of T10 with P11 inside, and the four chains of P11 on its own.
+of T12 with P14 inside, and the four chains of P14 on its own.
 
 What was run
 ------------
 
-T10 is the ECO stage of commit a48a897 run on the routed database of tile
-run T9, followed by the final stage and GDS, with partition run P11 inside.
-Both runs say SIGNOFF PASS.
+T12 and P14 are one ``make signoff`` on a clean checkout of commit 272c7fd
+into an empty build folder. P14 says SIGNOFF PASS. Every check of T12's
+layout passes sign-off; the run itself said SIGNOFF FAIL on ``record``
+alone, since its setup slack moved from the +24.1 ps recorded for T11 to
++1.8 ps.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
 
    * - figure
-     - partition (P11)
-     - tile (T10)
+     - partition (P14)
+     - tile (T12)
    * - setup, ``func`` at SS
      - +51.8 ps
-     - +12.2 ps
+     - +1.8 ps
    * - hold, worst corner (FF)
      - +8.0 ps
-     - +7.4 ps
+     - +7.8 ps
    * - clock slew at TT
      - 41.3 ps
-     - 52.3 ps
+     - 45.7 ps
    * - port skew of ``clk`` at SS
      - 22.0 ps
-     - 21.2 ps
+     - 20.9 ps
 
-.. list-table:: Flat timing of T10 with P11, worst slack
+.. list-table:: Flat timing of T12 with P14, worst slack
    :header-rows: 1
 
    * - mode, corner
      - setup
      - hold
    * - ``func``, SS
-     - -1.7 ps, one endpoint
-     - +9.4 ps
+     - +30.1 ps
+     - +12.2 ps
    * - ``func``, FF
-     - +201.4 ps
-     - +0.7 ps
+     - +221.1 ps
+     - +7.8 ps
    * - ``shift``, SS
-     - +383.1 ps
-     - +9.4 ps
+     - +457.2 ps
+     - +12.2 ps
    * - ``shift``, FF
-     - +670.9 ps
-     - +0.7 ps
+     - +727.7 ps
+     - +7.8 ps
 
-- Flat timing and insertion ran on T10 with P11
+- Flat timing and insertion ran on T12 with P14
   (``make own-flat-timing own-insertion``, sign-off extractions of both
   levels). The reports per path group, per port, per partition copy, for the
   sensor interface and for the clock crossings, and insertion per sink group,
   are the ones in the hand-off.
-- Flat setup in ``func`` at SS misses by 1.7 ps on one path, from the port
-  ``scan_in[13]`` into the scan chain of ``u_coset2``
-  (``u_twiddle.g_entry[3].value[11]``, pin SI), and stays open. The tile's
-  own sign-off reads the same path at +28.0 ps at the partition pin
-  ``u_coset2/scan_in[0]``. Of the 29.7 ps between them, 25.5 ps is the
-  derate and 13.2 ps the input slew that the views leave out (see Views),
-  less 2.5 ps of clock slew and 6.7 ps from the port budget's reference
-  register, which differs between the two runs. Every other mode and corner
-  passes flat.
+- Flat timing passes in every mode and corner. T10 and T11 had missed on
+  paths into the partitions, which the views then read 18 to 100 ps too
+  well (see Views).
 - Flat insertion misses both its limits and stays open (see Clock).
-- The pin map was compared with the PINS of T10's final DEF. All 903 signal
-  pins match it in edge, layer, range and bit order, each pin is 0.240 um
-  deep and sits on an even track of its layer, and the DEF's die is the
-  outline given above. The tile's LEF from ``make handoff`` was not compared.
-- The project's own layout checks pass on T10 and P11: sensor keep-out,
+- The pin map was compared with the PINS of T10's final DEF. All 903
+  signal pins match it in edge, layer, range and bit order, each pin is
+  0.240 um deep and sits on an even track of its layer, and the DEF's die
+  is the outline given above. On T12 the own pin check passes (no port off
+  its edge, layer, band or track), but T12's DEF and the tile's LEF from
+  ``make handoff`` were not compared with the map.
+- The project's own layout checks pass on T12 and P14: sensor keep-out,
   floorplan and channels, pin sides and bands, partition utilization, SLVT
-  share and static IR drop per rail. The scan shift simulation is described
-  under Scan and test.
-- ``make signoff`` from a clean checkout has not yet been seen to finish.
-  T10 was built in steps on T9's database, and a clean build is under way.
+  share and static IR drop per rail. The scan shift simulation flushes all
+  21 chains on the final netlists of T12 with P14 inside.
+- Figures elsewhere in these notes that name T10 or P11 were not measured
+  again on T12. P14's layout is P11's to the bit.
 - No chip-level check has been run with these views.

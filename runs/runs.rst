@@ -296,9 +296,31 @@ after it.
      - 0
      - 9,161.5
      - seventh_pass.rst
+   * - P14
+     - 272c7fd (clean build, ``make signoff``)
+     - afft_coset
+     - sign-off: SIGNOFF PASS; final database identical to P11's (sha256), views as written identical, views with margins new
+     - +51.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,718.1
+     - eighth_pass.rst
+   * - T12
+     - 272c7fd (clean build, ``make signoff``, with P14)
+     - afft_tile
+     - sign-off: every check passes but record (setup moved from T11's +24.1 to +1.8 ps); flat timing passes in both modes at SS and FF; flat insertion 462.3 to 630.6 ps, skew 168.3 ps
+     - +1.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,225.8
+     - eighth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13 and T11 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14 and T12 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
