@@ -401,7 +401,8 @@ T12 and P14 are one ``make signoff`` on a clean checkout of commit 272c7fd
 into an empty build folder. P14 says SIGNOFF PASS. Every check of T12's
 layout passes sign-off; the run itself said SIGNOFF FAIL on ``record``
 alone, since its setup slack moved from the +24.1 ps recorded for T11 to
-+1.8 ps.
++1.8 ps, and the same layout signed off again with ``--record`` says
+SIGNOFF PASS.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1

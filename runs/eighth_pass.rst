@@ -150,10 +150,21 @@ partition's routing, before any stage had read the view margins, once
        runs/signoff.csv held at T11's +24.1 ps. Hold +7.8 ps at FF, clock
        slew 45.7 ps at TT, port skew 20.9 ps, IR 0.945%, DRC and LVS pass.
        **SIGNOFF FAIL** on that item alone
-   * - own checks
+   * - own checks and ``make handoff``
+     - 44 min
+     - four-state, scan shift, SLVT, keep-out, floorplan, utilization and
+       IR per rail pass; flat timing passes; flat insertion misses (below).
+       The hand-off was built (MANIFEST from commit 272c7fd). ``make
+       signoff`` ended with status 2 on ``signoff-afft_tile`` and
+       ``own-checks``
+   * - tile sign-off again, ``--record``
+     - 47 min
+     - from a second clone of 272c7fd on the same build folder, 6 cores:
+       **SIGNOFF PASS**, 29 checks; runs/signoff.csv renewed with T12's
+       figures (setup +1.8 ps, hold +7.8 ps, cell area 9,225.8 um2)
+   * - ``signoff run --release``
      - 
-     - four-state and scan shift pass; flat timing passes; flat insertion
-       misses (below)
+     - P14: **SIGNOFF PASS**. T12: running when this was written
 
 Flat timing across both levels, from the two sign-off extractions:
 

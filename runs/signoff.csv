@@ -17,16 +17,16 @@ afft_coset,wire_length_um,315884
 afft_tile,bench_codeword_cycles,3348
 afft_tile,bench_workload_from_ns,14564
 afft_tile,bench_workload_to_ns,27956
-afft_tile,cell_area_um2,9161.5
+afft_tile,cell_area_um2,9225.82
 afft_tile,core_area_um2,111357
 afft_tile,die_area_um2,111857
 afft_tile,excepted_endpoints,3240
 afft_tile,exceptions,20
-afft_tile,hold_slack_ns,0.007376
+afft_tile,hold_slack_ns,0.007831
 afft_tile,max_delays_ns,6
 afft_tile,period_ns,1
-afft_tile,power_mw,383.719
-afft_tile,setup_slack_ns,0.024138
+afft_tile,power_mw,384.094
+afft_tile,setup_slack_ns,0.001835
 afft_tile,synth_cells,38836
 afft_tile,timed_endpoints,54831
-afft_tile,wire_length_um,583678
+afft_tile,wire_length_um,584115

@@ -14,7 +14,8 @@ voltage sensor sit behind APB on their own clock. The target is ASAP7 at
 The picture is the finished tile of run T12: the four partition copies in
 the corners above the south strip of SRAMs, the spine between them with the
 sensor's keep-out, and the pin bands on the west, south and east edges.
-Older pictures are under runs/ with their run's name.
+P11's (and P14's) partition is runs/afft_coset_final.png; older tiles are
+under runs/ with their run's name.
 
 **Status: the design is not signed off.** The figures below come from one
 `make signoff` on a clean checkout of commit 272c7fd into an empty build
@@ -27,8 +28,10 @@ names another run.
 - Tile T12: every check of its layout passes sign-off, but the run said
   **SIGNOFF FAIL** on `record` alone, because its setup slack (+1.8 ps)
   moved by more than 20 ps from the +24.1 ps that runs/signoff.csv held
-  from T11. A sign-off of the same layout from the same commit with
-  `--record` renews that figure; its verdict is given below once it has run.
+  from T11. Signed off again on the same layout from a checkout of the
+  same commit with `--record`, it says **SIGNOFF PASS** (all 29 checks),
+  and runs/signoff.csv now holds T12's figures. `signoff run --release`
+  says SIGNOFF PASS on P14; on T12 it was still running when this was written.
 - Flat timing across both levels **passes** in both modes at SS and FF
   (func setup +30.1 ps, hold +12.2 ps at SS and +7.8 ps at FF), for the
   first time in a clean build. The partition's timing views now carry, pin
@@ -45,8 +48,8 @@ names another run.
 
 CI (`make test` on a fresh clone with an empty HOME) passed at 6fd39e9 in
 17.5 minutes; the commits after it change the view stage's handling of
-  asynchronous inputs (272c7fd, which the build ran), a unit test, and the
-  records.
+asynchronous inputs (272c7fd, which the build ran), a unit test, and the
+records.
 
 ## Targets
 
@@ -115,8 +118,10 @@ reports, in both modes):
   the routed layout rather than the placement estimate, and match the two
   trunk lanes once routed.
 - The tile's sign-off of T12 failed its `record` item at the build (setup
-  +1.8 ps against T11's recorded +24.1 ps); a run with `--record` on the
-  same layout is under way.
+  +1.8 ps against T11's recorded +24.1 ps). Its second sign-off with
+  `--record`, from the same commit, passes and renewed runs/signoff.csv,
+  so a clean `make signoff` of the current commit is expected to pass
+  `record`; that has not been run.
 - The views' margins assume one input slew per corner (the 90th
   percentile at the partition pins of T11). At 36 of the 1,340 partition
   pins the slew is far higher (170 to 236 ps on `rst_n`, `cfg_valid`,
@@ -149,8 +154,13 @@ reports, in both modes):
   ROUTE_THREADS=8 SIGNOFF_CORES=8` on a fresh clone of 272c7fd with build/
   linked to an empty folder: 54 minutes for the partition to GDS, 17 for
   its sign-off, 1 hour 46 minutes for the tile to GDS, 38 for its sign-off,
-  then the own checks and `make handoff`. Older runs and how each was
-  built are in runs/runs.rst and their records.
+  then the own checks and `make handoff` (which built the hand-off,
+  MANIFEST from commit 272c7fd). The command ended with status 2 on
+  `signoff-afft_tile` (record) and `own-checks` (flat insertion). The
+  second sign-off of T12's layout (`--record`, on 6 cores) and the
+  `--release` runs came from another clone of 272c7fd whose build/ was
+  linked to the same folder. Older runs and how each was built are in
+  runs/runs.rst and their records.
 
 ## Tools
 
