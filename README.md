@@ -46,10 +46,9 @@ names another run.
 - Every other project check passes on T12 with P14: four-state, scan
   shift, SLVT, keep-out, floorplan, utilization, IR per rail.
 
-CI (`make test` on a fresh clone with an empty HOME) passed at 6fd39e9 in
-17.5 minutes; the commits after it change the view stage's handling of
-asynchronous inputs (272c7fd, which the build ran), a unit test, and the
-records.
+CI (`make test` on a fresh clone with an empty HOME) passed at c39a0b1,
+whose flow is 272c7fd's, in 18.6 minutes beside the sign-off runs; the
+commits after it change only the records and this README.
 
 ## Targets
 
@@ -174,7 +173,8 @@ with NumPy. Only the ASAP7 kit is used.
 
     make test
 
-It runs the model checks, the four-state reset simulation, the sign-off bench
+It runs the model checks, the four-state reset simulation, the unit test of
+the view stage's Liberty patch, the sign-off bench
 and coverage at both levels with mutants, and the flow through placement of
 the partition with the floorplan and scan check and `signoff run --early` on
 both levels. `.ci/run` installs what is missing and calls it.
