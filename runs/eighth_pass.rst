@@ -218,8 +218,8 @@ meet it. That was not tried here.
 What was not done
 -----------------
 
-- A second build with a mended tree: the session had no room for another
-  clean build of 3 h 40 min.
+- No second build with a mended tree was run; a clean build to the
+  hand-off takes about 3 h 40 min.
 - The margins assume one input slew per corner. A view that read the
   tile's slew at each pin would be exact, but the partition is built
   before the tile.
