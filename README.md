@@ -137,7 +137,8 @@ reports, in both modes):
   budget is more pessimistic than the flat run it came from; why was not
   worked out. In T11, whose tile differs, flat hold misses by up to
   4.4 ps at FF on 21 paths into the east copies, 13 from broadcast and 8
-  from configuration registers (see flat timing above).
+  from configuration registers. With the views' margins, T12's flat hold
+  passes (+7.8 ps at FF).
 - The ECO stage's rounds of more than 2,000 edited nets route every net
   again (about 40 minutes at the tile), and a round whose reroute leaves
   more markers than it started with routes everything once more.
