@@ -164,7 +164,9 @@ partition's routing, before any stage had read the view margins, once
        figures (setup +1.8 ps, hold +7.8 ps, cell area 9,225.8 um2)
    * - ``signoff run --release``
      - 
-     - P14: **SIGNOFF PASS**. T12: running when this was written
+     - P14: **SIGNOFF PASS**. T12, from the second clone with the renewed
+       runs/signoff.csv (equal to the committed one): **SIGNOFF PASS**, 30
+       checks, 38 min on 8 cores
 
 Flat timing across both levels, from the two sign-off extractions:
 

@@ -31,7 +31,8 @@ names another run.
   from T11. Signed off again on the same layout from a checkout of the
   same commit with `--record`, it says **SIGNOFF PASS** (all 29 checks),
   and runs/signoff.csv now holds T12's figures. `signoff run --release`
-  says SIGNOFF PASS on P14; on T12 it was still running when this was written.
+  says SIGNOFF PASS on P14 and on T12 (30 checks, `record` against the
+  renewed file included).
 - Flat timing across both levels **passes** in both modes at SS and FF
   (func setup +30.1 ps, hold +12.2 ps at SS and +7.8 ps at FF), for the
   first time in a clean build. The partition's timing views now carry, pin
