@@ -76,7 +76,9 @@ Views
   T11). On the partition they come to 35 to 62 ps of setup and 17 to 36 ps
   of hold at SS, and 18 to 37 ps and 11 to 19 ps at FF. The margins are
   written beside each view in the build (``LEVEL_CORNER_margins.txt``), and
-  the views as written under ``views_raw``.
+  the views as written under ``views_raw``. The tile's own views use the
+  same slews; the slews that a chip drives into the tile's ports were not
+  known and were not measured.
 - Where the slew at a pin is well above the one assumed, the view is still
   optimistic. Against the gaps measured pin by pin on T10 with P11, the
   partition's SS setup margin falls short at 36 of 1,340 pins, by up to

@@ -202,8 +202,8 @@ Clock insertion got worse
 
 Flat insertion at SS is 462.3 to 630.6 ps, and skew 168.3 ps (T11: 476.0
 to 594.9 ps, 118.9 ps). The partition copies are as before (71.9 ps each,
-the east ones 31 to 37 ps after the west by their means), but the tile's registers now arrive at
-542.1 to 630.6 ps (mean 568.0 ps) against T11's 482.0 to 571.2 ps.
+the east ones 31 to 37 ps after the west by their means), but the tile's
+registers now arrive at 542.1 to 630.6 ps (mean 568.0 ps) against T11's 482.0 to 571.2 ps.
 
 The tree stage balances the tile's register tree to its latest group: each
 clock gate's subtree and each ungated leaf is delayed up to the mean arrival
@@ -224,4 +224,15 @@ What was not done
   hand-off takes about 3 h 40 min.
 - The margins assume one input slew per corner. A view that read the
   tile's slew at each pin would be exact, but the partition is built
-  before the tile.
+  before the tile. The tile's own views use the same slews, not ones
+  measured at its ports.
+- The comparison of T11 read through the patched views against flat
+  timing was a session outside the flow; its script was not committed.
+- ``view_patch`` parses a constraint's values on one line only, as
+  ``write_timing_model`` writes them here (every ``values`` line of the six
+  views of this build is on one line). A table split over lines would be
+  left unpatched without an error; the stage does not check for it.
+- ``view_margins`` looks up the clock sources twice (once to leave the
+  clock ports out, once for inputs with no clock of their own), and
+  ``abstract.tcl`` walks the margins again for the log line. Both were
+  left as built, so that the flow stays that of 272c7fd.

@@ -310,7 +310,7 @@ after it.
    * - T12
      - 272c7fd (clean build, ``make signoff``, with P14)
      - afft_tile
-     - sign-off: every check passes but record (setup moved from T11's +24.1 to +1.8 ps); flat timing passes in both modes at SS and FF; flat insertion 462.3 to 630.6 ps, skew 168.3 ps
+     - sign-off: every check passes but record (setup moved from T11's +24.1 to +1.8 ps); signed off again with ``--record``: SIGNOFF PASS, and ``--release``: SIGNOFF PASS; flat timing passes in both modes at SS and FF; flat insertion 462.3 to 630.6 ps, skew 168.3 ps
      - +1.8
      - 0
      - +7.8
