@@ -1,5 +1,5 @@
 # Margins added by view_patch land on the right pin, check and edge, and a
-# constraint without a measurement stops it.
+# constraint without a measurement or with values over several lines stops it.
 source [file join [file dirname [info script]] .. flow tcl view_margins.tcl]
 
 set view {library (sample) {
@@ -77,6 +77,15 @@ expect "hold, setup and output values" \
 set missing [dict create {data[0]} [dict create setup {rise 1.5 fall 2.5}]]
 expect "a constraint without a margin stops the patch" \
   {[catch {view_patch $raw $patched $missing} message] && [string match "*no measurement*" $message]}
+
+# SPLIT VALUES
+# A constraint table written over several lines is not parsed, so it stops
+# the patch rather than passing unchanged.
+set stream [open $raw w]
+puts -nonewline $stream [string map [list {values("-30.00000");} "values(\"-30.00000, \\\n              -31.00000\");"] $view]
+close $stream
+expect "a values table over two lines stops the patch" \
+  {[catch {view_patch $raw $patched $margins} message] && [string match "*not on one line*" $message]}
 
 file delete -force $folder
 exit [expr {$failures > 0}]

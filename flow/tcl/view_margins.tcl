@@ -141,7 +141,8 @@ proc view_margins {slew_ps related} {
 }
 
 # Copy a Liberty view, adding each pin's margin to its setup_rising and
-# hold_rising constraints. Returns the number of values changed.
+# hold_rising constraints. Returns the number of values changed. A constraint
+# whose values are not written on one line stops the stage.
 proc view_patch {raw patched margins} {
   set in [open $raw r]
   set out [open $patched w]
@@ -176,6 +177,11 @@ proc view_patch {raw patched margins} {
         incr changed
       }
       set edge ""
+    } elseif {$check ne "" && $edge ne "" && [regexp {^\s*values\(} $line]} {
+      # A table split over several lines would otherwise pass unpatched.
+      close $in
+      close $out
+      error "view margins: values of $pin $check $edge not on one line: [string trim $line]"
     }
     puts $out $line
   }
