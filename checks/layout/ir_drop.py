@@ -12,7 +12,14 @@ LEVELS = (
     ("afft_coset", 0.5, ("VDD", "VSS")),
     ("afft_tile", 1.5, ("VDD", "VSS", "VDDA")),
 )
-FEED_HALF = 0.8                # um, half the edge of the square that the run feeds about each point
+# um, half the edge of the square that the sign-off run feeds about each point
+# of power.sources: its solver script (ir/NET.tcl) gives each point a 4 um
+# square on M9. With 0.8 um here, the pads of T10 and T12 carried only 58% of
+# each rail's current; with 2.0 um they carry all of it.
+FEED_HALF = 2.0
+# The pads' sum may differ from the rail's current by this share before the
+# per-pad figures are judged unreliable and the check fails.
+PAD_SUM_TOLERANCE = 0.05
 
 
 def read_report(verdict, level, run):
@@ -150,10 +157,11 @@ if tile is not None:
     verdict.check("ir_afft_tile_sources", not wrong, "every rail fed at the bump plan's points" if not wrong else "; ".join(wrong))
 
 # POWER PER BUMP
-# Reported beside the drop, with no limit of its own. The figure fails only
-# when it cannot be computed. The solver's file gives no direction of current,
-# so the pads' sum is printed against the rail's current as a measure of how
-# far each pad's figure can be trusted.
+# Reported beside the drop, with no limit of its own. The figure fails when it
+# cannot be computed, or when the pads' sum differs from the rail's current by
+# more than PAD_SUM_TOLERANCE, since the pads then miss part of the feed. The
+# solver's file gives no direction of current, so current that turns back into
+# a pad is counted as leaving it.
 folder = Path(tile_run) / "ir"
 supply = log_figure(folder / "VDD.log", "Supply voltage")
 for net in ("VDD", "VSS", "VDDA"):
@@ -173,11 +181,23 @@ for net in ("VDD", "VSS", "VDDA"):
         continue
     rail = power / volts
     found = sum(drawn.values())
+    if len(group) == 1:
+        # One pad carries the whole rail. The segment sum about it also counts
+        # current that leaves the pad's square and turns back into it (VDDA on
+        # T12: 2.3 mA against 1.4 mA), so the rail's own figure stands.
+        (pad, points), = group.items()
+        _, x, y = zip(*points)
+        verdict.check(f"bump_power_{net}", True,
+                      f"{1e3 * power:.2f} mW at its one pad {pad} ({sum(x) / len(x):.1f}, {sum(y) / len(y):.1f}), "
+                      f"{1e3 * rail:.1f} mA (the segments about the pad sum to {1e3 * found:.1f} mA)")
+        continue
     worst = max(drawn, key=drawn.get)
     _, x, y = zip(*group[worst])
-    print(f"INFO bump_power_{net}: worst {1e3 * volts * drawn[worst]:.2f} mW at pad {worst} "
-          f"({sum(x) / len(x):.1f}, {sum(y) / len(y):.1f}), mean {1e3 * power / len(group):.2f} mW over "
-          f"{len(group)} pads ({grouped} with current); the pads carry {1e3 * found:.1f} mA against the rail's "
-          f"{1e3 * rail:.1f} mA ({100 * (found - rail) / rail:+.1f}%)")
+    verdict.check(f"bump_power_{net}", abs(found - rail) <= PAD_SUM_TOLERANCE * rail,
+                  f"worst {1e3 * volts * drawn[worst]:.2f} mW at pad {worst} "
+                  f"({sum(x) / len(x):.1f}, {sum(y) / len(y):.1f}), mean {1e3 * power / len(group):.2f} mW over "
+                  f"{len(group)} pads ({grouped} with current); the pads carry {1e3 * found:.1f} mA against the "
+                  f"rail's {1e3 * rail:.1f} mA ({100 * (found - rail) / rail:+.1f}%, at most "
+                  f"{100 * PAD_SUM_TOLERANCE:.0f}% apart)")
 
 verdict.finish()
