@@ -287,7 +287,10 @@ script that covers the row once it exists, and says "planned" before that.
      - Tile sign-off ``ir``; ``make own-ir`` per rail, with power per bump.
      - done: the limit is gone from the specification, the IR script and
        the pending list, and the script reports power per bump; the pitch
-       is built into T6
+       is built into T6. The per-pad figures counted only 58% of each
+       rail's current until the script took the 4 um square that sign-off
+       feeds about each point (commit 841c0fe); it now fails when the pads'
+       sum is more than 5% off the rail's current
    * - F-4
      - With the best M8, M9 and bump plan, a study on the routed tile reads
        0.93% on VDD and 1.80% on VSS against 1.5%. About 9 of VSS's 12.6 mV
@@ -339,7 +342,16 @@ script that covers the row once it exists, and says "planned" before that.
        136.4 ps). The clean build T11 is the best so far: 476.0 to 594.9 ps,
        insertion within 595 ps, skew 118.9 ps; its tree stage put the four
        partition clock pins within 1.2 ps of each other, and after routing
-       the east copies' sinks come 29 to 47 ps after the west ones
+       the east copies' sinks come 29 to 47 ps after the west ones.
+       T12 and its repeat T13 (the release build) read 462.3 to 630.6 ps,
+       skew 168.3 ps: the register tree's balance goal rose 48 ps with one
+       late leaf (runs/eighth_pass.rst). The east lag lies on one net, the
+       east lane's foot-to-split branch, which global routing already sent
+       through the west lane (172.1 um against 94.7 um once routed). Trials
+       at global route on T12's placement (runs/ninth_pass.rst) halved the
+       lag with the foot buffers below the splits and moved the tile's
+       registers 54 ps earlier with a capped goal, but spread them over
+       92.5 ps; none was routed or taken into the flow
    * - F-6
      - The partition's budgets stayed at the uniform 550 ps. It kept 1.6 ps of
        setup (run P7), and flat timing missed by 0.2 ps at SS (setup inside

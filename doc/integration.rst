@@ -12,8 +12,9 @@ design in *Ainslie-AFFT specification*.
 
 These notes describe the tile of the current plan, whose outline follows from
 the resized partition (*Ainslie-AFFT specification*, Floorplan). Figures
-measured on a layout come from tile run T12 with partition run P14 inside,
-the clean build of commit 272c7fd, and each names the run that made it.
+measured on a layout come from tile run T13 with partition run P15 inside,
+the release build of commit b35dd0c, whose layouts repeat T12's and P14's to
+the bit, and each names the run that made it.
 
 Views
 -----
@@ -180,11 +181,11 @@ tile at SS, measured with the SDC's 5% late derate.
 Neighbours on the shared grid must be built to the same target latency,
 because every port budget counts from the mean clock arrival at our port
 registers. A neighbour with more insertion than ours loses the difference from
-its budget, and one with less gains it at setup and loses it at hold. In T12
+its budget, and one with less gains it at setup and loses it at hold. In T13
 that mean is 553.4 ps at SS, 410.2 ps at TT and 330.5 ps at FF for ``clk``,
-and 169.4 ps at SS for ``pclk`` (T12 sign-off).
+and 169.4 ps at SS for ``pclk`` (T13 sign-off).
 
-.. list-table:: Flat insertion of T12 with P14, min to max (spread) in ps
+.. list-table:: Flat insertion of T13 with P15, min to max (spread) in ps
    :header-rows: 1
 
    * - sinks
@@ -223,15 +224,17 @@ and 169.4 ps at SS for ``pclk`` (T12 sign-off).
      - 399.3 to 456.0 (56.7)
      - 344.4 to 396.4 (52.0)
 
-T12 misses both limits at SS and TT, so flat insertion is still open; the
+T13 misses both limits at SS and TT, so flat insertion is still open; the
 best run, T11 with P11, read 476.0 to 594.9 ps (118.9 ps) at SS. The latest
 sink is a result register of the output stage
 (``u_stream_out.g_coset[1].g_entry[9].data_q[58]``). Each partition copy
 stays within 72 ps, but the east copies' sinks arrive 31 to 37 ps after the
 west copies' by their means, and the tile's registers come after all four:
 the tree stage balanced them to the latest gated group, which one late leaf
-made 48 ps later than in T11 (runs/eighth_pass.rst). ``pclk`` has no
-insertion limit.
+made 48 ps later than in T11 (runs/eighth_pass.rst). The east copies' lag
+sits on one net, from the east foot buffer of the trunk to the east split
+buffer, which the router took through the west lane (172.1 um against
+94.7 um in the west; runs/ninth_pass.rst). ``pclk`` has no insertion limit.
 
 Port budgets
 ------------
@@ -299,9 +302,16 @@ Power
   for each partition (P11 sign-off), in ``func`` on the testbench's sustained
   workload. The tile's figure counts each partition at its stated macro
   power of 84.2 mW.
-- Power per bump is not a limit. The IR script reports at most 6.17 mW on a
-  VDD pad and 6.75 mW on a VSS pad (T10), but its pad currents add up to only
-  about 58% of each rail's current, and that gap is not yet explained.
+- Power per bump is not a limit. ``make own-ir`` reports at most 9.73 mW on
+  a VDD pad and 9.74 mW on a VSS pad (T13, from commit 841c0fe), and the
+  pads' currents add up to each rail's current within 0.1%. Earlier figures
+  (6.17 and 6.75 mW on T10) counted each pad over a smaller square than the
+  4 um that sign-off feeds about each of its points, and reached only 58% of
+  the rail's current.
+- Sign-off's IR run on VDDA counts the sensor at 1.00 mW, the specification's
+  0.5 mW added to each sensor instance on top of the 0.5 mW leakage of the
+  sensor's own Liberty, so VDDA's drop below is read for twice the sensor's
+  power.
 
 .. list-table:: Static IR drop, share of 0.70 V
    :header-rows: 1
@@ -326,7 +336,7 @@ The sensor is a 24 x 24 um macro at the die centre, body x 173.952 to
 197.952 um and y 138.432 to 162.432 um. Its 6 um keep-out, x 167.952 to
 203.952 and y 132.432 to 168.432 um, holds no cells, and no signal shapes on
 M1 to M7 apart from the sensor's own nets in a corridor south of its pin row.
-Only VDDA and VSS straps cross it on M8. In T12 the keep-out holds no cell
+Only VDDA and VSS straps cross it on M8. In T13 the keep-out holds no cell
 and no signal shape outside that corridor (own layout check). The tile GDS
 leaves the sensor cell empty, so the sensor's layout from its owners must be
 merged at the chip, and LVS of the merged tile must connect VDDA.
@@ -394,24 +404,23 @@ the sensor and the synchronizer flops are not on the chains.
 Every clock gate opens while ``scan_en`` is high, so every gated register
 shifts. The tester has 6 ns of the 10 ns shift period at every chain end. The
 project's scan shift simulation flushes all 21 chains on the final netlists
-of T12 with P14 inside, and the four chains of P14 on its own.
+of T13 with P15 inside, and the four chains of P15 on its own.
 
 What was run
 ------------
 
-T12 and P14 are one ``make signoff`` on a clean checkout of commit 272c7fd
-into an empty build folder. P14 says SIGNOFF PASS. Every check of T12's
-layout passes sign-off; the run itself said SIGNOFF FAIL on ``record``
-alone, since its setup slack moved from the +24.1 ps recorded for T11 to
-+1.8 ps, and the same layout signed off again with ``--record`` says
-SIGNOFF PASS.
+T13 and P15 are one ``make signoff`` on a clean checkout of commit b35dd0c
+into an empty build folder, the build of release 1.0 (*Ainslie-AFFT release
+1.0*). Their databases and layouts repeat those of T12 and P14 (commit
+272c7fd) to the bit. P15 and T13 each say SIGNOFF PASS, and
+``signoff run --release`` passes on each.
 
 .. list-table:: Sign-off of the current layouts
    :header-rows: 1
 
    * - figure
-     - partition (P14)
-     - tile (T12)
+     - partition (P15)
+     - tile (T13)
    * - setup, ``func`` at SS
      - +51.8 ps
      - +1.8 ps
@@ -425,7 +434,7 @@ SIGNOFF PASS.
      - 22.0 ps
      - 20.9 ps
 
-.. list-table:: Flat timing of T12 with P14, worst slack
+.. list-table:: Flat timing of T13 with P15, worst slack
    :header-rows: 1
 
    * - mode, corner
@@ -444,7 +453,7 @@ SIGNOFF PASS.
      - +727.7 ps
      - +7.8 ps
 
-- Flat timing and insertion ran on T12 with P14
+- Flat timing and insertion ran on T13 with P15
   (``make own-flat-timing own-insertion``, sign-off extractions of both
   levels). The reports per path group, per port, per partition copy, for the
   sensor interface and for the clock crossings, and insertion per sink group,
@@ -453,16 +462,18 @@ SIGNOFF PASS.
   paths into the partitions, which the views then read 18 to 100 ps too
   well (see Views).
 - Flat insertion misses both its limits and stays open (see Clock).
-- The pin map was compared with the PINS of T10's final DEF. All 903
-  signal pins match it in edge, layer, range and bit order, each pin is
-  0.240 um deep and sits on an even track of its layer, and the DEF's die
-  is the outline given above. On T12 the own pin check passes (no port off
-  its edge, layer, band or track), but T12's DEF and the tile's LEF from
-  ``make handoff`` were not compared with the map.
-- The project's own layout checks pass on T12 and P14: sensor keep-out,
+- The pin map above is checked by ``make own-pin-map``
+  (``checks/layout/pin_map.py``) against T13's final DEF and the LEF of
+  its view stage, which the hand-off carries: all 903 signal pins lie in
+  their row's edge, layer, range and order, 0.240 um deep, each on an even
+  track of its layer; the LEF has the same pins with the same layers and
+  rectangles, and its size is the DEF's die, which is the outline given
+  above. The check ran from commit 841c0fe on T13's layout, after the
+  build.
+- The project's own layout checks pass on T13 and P15: sensor keep-out,
   floorplan and channels, pin sides and bands, partition utilization, SLVT
   share and static IR drop per rail. The scan shift simulation flushes all
-  21 chains on the final netlists of T12 with P14 inside.
+  21 chains on the final netlists of T13 with P15 inside.
 - Figures elsewhere in these notes that name T10 or P11 were not measured
-  again on T12. P14's layout is P11's to the bit.
+  again on T13. P15's layout is P11's to the bit.
 - No chip-level check has been run with these views.

@@ -318,9 +318,31 @@ after it.
      - 0
      - 9,225.8
      - eighth_pass.rst
+   * - P15
+     - b35dd0c (release build, ``make signoff``)
+     - afft_coset
+     - sign-off: SIGNOFF PASS, and ``--release``: SIGNOFF PASS; final database identical to P14's (sha256), GDS geometry identical
+     - +51.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,718.1
+     - ninth_pass.rst
+   * - T13
+     - b35dd0c (release build, ``make signoff``, with P15)
+     - afft_tile
+     - sign-off: SIGNOFF PASS (30 checks, record against T12's figures), and ``--release``: SIGNOFF PASS; database identical to T12's at every stage (sha256), GDS geometry identical; flat timing passes in both modes at SS and FF; flat insertion 462.3 to 630.6 ps, skew 168.3 ps
+     - +1.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,225.8
+     - ninth_pass.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14 and T12 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14, T12, P15 and T13 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
