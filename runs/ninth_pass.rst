@@ -165,7 +165,7 @@ from the stage's report and the session in runs/ninth_pass_pins.tcl.
      - each foot buffer stands below its split buffer, so the turn is on
        the strip's net and each lane's net runs straight up
      - W 200.1, 196.2; E 223.1, 212.4
-     - as built
+     - not read (the register tree is built as in T12)
    * - 2
      - trial 1; the register tree's balance goal is capped at the pins'
        mean plus the partition's mean insertion (324.2 ps) plus 5 ps, and a
