@@ -123,8 +123,11 @@ expanded the clock path to a register file in each copy:
      - 499.2
      - 495.9
 
-The whole difference arises on one net, from the east foot buffer to the
-east split buffer: 78.8 ps for that stage against 47.5 ps in the west. The
+The session is runs/ninth_pass_lanes.tcl; the nets' routed lengths and
+guides come from runs/ninth_pass_nets.py on T12's final and global-route
+databases. The whole difference arises on one net, from the east foot
+buffer to the east split buffer: 78.8 ps for that stage against 47.5 ps in
+the west. The
 two nets have the same Manhattan length (94 um: 22.5 um across, 71.5 um up),
 but the east one was routed over 172.1 um (M7 74.9 um, M6 60.0 um), against
 94.7 um in the west, and runs from x = 159.3 um, in the west lane, to

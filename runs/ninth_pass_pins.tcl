@@ -26,6 +26,5 @@ foreach name {clktrunk_1 clktrunk_foot_west clktrunk_foot_east clktrunk_split_we
   set a [get_property [get_pins $name/A] arrival_max_rise]
   set y [get_property [get_pins $name/Y] arrival_max_rise]
   set sa [get_property [get_pins $name/A] slew_max_rise]
-  set net [get_nets -of_objects [get_pins $name/Y]]
   puts [format "BUF %-22s A %.1f (slew %.1f) Y %.1f" $name $a $sa $y]
 }
