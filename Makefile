@@ -124,6 +124,12 @@ handoff: build/afft_tile/final.gds views-afft_tile
 				echo "# $$level: the SS, TT and FF SPEF files hold one extraction, since the kit has one set of rules."; \
 			fi; \
 		done; \
+		echo "# Hold across the partition boundary: the model writer gives each clock-to-output"; \
+		echo "# arc of a Liberty view its late delay only, so a tile timed with afft_coset's"; \
+		echo "# views reads hold on paths that leave a partition output better than flat (by up"; \
+		echo "# to 9.6 ps at FF and 22 ps at SS in runs T7 with P11 and T13 with P15). Judge hold"; \
+		echo "# across the boundary with the flat reports under timing/: the section 'out of"; \
+		echo "# u_cosetN' of afft_tile_flat_MODE_CORNER.u_cosetN.rpt, not the views."; \
 		echo "# The SDC files source the sign-off command's sdc.tcl for at_mean_arrival, the"; \
 		echo "# mean register clock arrival that every port budget counts from."; \
 		ls $(HANDOFF)/afft_coset/afft_coset.*.budgets.tcl > /dev/null 2>&1 \
