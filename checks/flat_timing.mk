@@ -41,6 +41,9 @@ FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_HANDOFF=$(FLAT_HANDOFF) FLAT_LIBERTY=$(FLAT
 FLAT_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_SEQUENTIAL = $(foreach vt,RVT LVT SLVT,$(foreach tag,SS FF TT,$(FLAT_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
 
+# The port budget targets (checks/budgets.mk) read the same views.
+partition-budgets budget-check: $(FLAT_SEQUENTIAL)
+
 $(FLAT_DIR)/liberty/%.lib: $(FLAT_KIT_LIB)/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new

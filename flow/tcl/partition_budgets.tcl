@@ -112,6 +112,23 @@ proc pin_time {pin what bound} {
   return [expr {$found eq "" ? "none" : [format %.2f [expr {$found * 1e12}]]}]
 }
 
+# Worst slack on clk of the paths through the pin, at the session's side
+# (max: setup, min: hold), in ps. The slack is searched path by path, since
+# the required times that the timer keeps at a pin in the flat tile can miss
+# an endpoint behind it (u_coset2's bc_valid load read 225.3 ps of hold
+# slack there and 190.7 ps on its worst path, T13 with P15).
+proc pin_slack {pin bound} {
+  set found {}
+  foreach end [find_timing_paths -to [get_clocks clk] -through $pin \
+                 -path_delay $bound -group_path_count 1 -endpoint_path_count 1] {
+    if {![regexp {^\S+ \S+ \S+ clk [v^] clk_src} [[$end path] tag]]} continue
+    set slack [$end slack]
+    if {abs($slack) > 1e-6} continue
+    set found [expr {$found eq "" ? $slack : min($found, $slack)}]
+  }
+  return [expr {$found eq "" ? "none" : [format %.2f [expr {$found * 1e12}]]}]
+}
+
 set pins_table $::env(BUDGET_DIR)/afft_coset_pins.tsv
 if {$level eq "afft_coset"} {
   set pins_out [open $pins_table.new w]
@@ -152,7 +169,8 @@ foreach line [split [string trim [read $pins_in]] \n] {
     if {![llength $pin]} {
       error "$copy has no pin $prefix$leaf for port $port"
     }
-    puts $output [join [list port $copy $port $direction $leaf $what $side [pin_time $pin $what $side]] \t]
+    puts $output [join [list port $copy $port $direction $leaf $what $side [pin_time $pin $what $side] \
+                          [pin_slack $pin $side]] \t]
     incr count
   }
 }
