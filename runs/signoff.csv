@@ -2,18 +2,18 @@ name,figure,value
 afft_coset,bench_codeword_cycles,3348
 afft_coset,bench_workload_from_ns,14564
 afft_coset,bench_workload_to_ns,27956
-afft_coset,cell_area_um2,5718.09
+afft_coset,cell_area_um2,5776.46
 afft_coset,core_area_um2,15405.8
 afft_coset,die_area_um2,15490.6
 afft_coset,excepted_endpoints,0
 afft_coset,exceptions,4
-afft_coset,hold_slack_ns,0.008003
+afft_coset,hold_slack_ns,0.008263
 afft_coset,period_ns,1
-afft_coset,power_mw,84.144
-afft_coset,setup_slack_ns,0.051756
+afft_coset,power_mw,84.2421
+afft_coset,setup_slack_ns,0.029553
 afft_coset,synth_cells,35850
 afft_coset,timed_endpoints,20550
-afft_coset,wire_length_um,315884
+afft_coset,wire_length_um,316198
 afft_tile,bench_codeword_cycles,3348
 afft_tile,bench_workload_from_ns,14564
 afft_tile,bench_workload_to_ns,27956
