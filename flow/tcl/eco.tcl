@@ -104,9 +104,21 @@ set setup_margin 10
 # Round 2 raises the setup margin by at most this much (see there).
 set setup_offset_limit 40.0
 
-proc slew_violators {} {
+# With a margin, pins within that much of the limit count too: the
+# design's limit is lowered for the report and set back to the kit's.
+# A whole reroute moves a net's slew: T15's _03889_ read 301.6 ps routed and
+# 340.9 ps after round 2's reroute, and no round was left to repair it.
+set kit_max_slew 320
+set slew_margin 30
+proc slew_violators {{margin 0}} {
   set file_name $::build_dir/eco_slew.rpt
+  if {$margin > 0} {
+    set_max_transition [expr {$::kit_max_slew - $margin}] [current_design]
+  }
   report_check_types -max_slew -violators > $file_name
+  if {$margin > 0} {
+    set_max_transition $::kit_max_slew [current_design]
+  }
   set names {}
   set stream [open $file_name]
   foreach line [split [read $stream] \n] {
@@ -637,7 +649,7 @@ proc repair_slew_violators {} {
   set added 0
   set data_nets [dict create]
   set clock_repeaters {}
-  foreach name [slew_violators] {
+  foreach name [slew_violators $::slew_margin] {
     set object [get_pins -quiet $name]
     if {$object eq ""} {
       set object [get_ports $name]
@@ -900,6 +912,28 @@ if {$after > $before} {
       extract_database eco
       read_routed_parasitics eco
       report_checks_summary "ECO round 2" eco
+
+      # ROUND 3: DATA SLEW
+      # Round 2's reroute can leave new slew misses, which no later round
+      # would see (T15: 6 pins on one net, up to 340.9 ps against 320). A
+      # last round gives them repeaters alone, and stands only if it leaves
+      # no more markers.
+      if {[llength [slew_violators]]} {
+        set placed [open_round]
+        read_routed_parasitics eco
+        report_line "ECO round 3: [repair_slew_violators] repeaters for data slew"
+        set nets [legalize_round $placed]
+        set round2_left $left
+        set left [route_round $nets $round2_left]
+        if {$left > $round2_left} {
+          report_line "ECO round 3 leaves $left markers against $round2_left, so round 2 stands"
+        } else {
+          write_db $build_dir/eco.odb
+          extract_database eco
+          read_routed_parasitics eco
+          report_checks_summary "ECO round 3" eco
+        }
+      }
     }
   }
 }
