@@ -12,9 +12,10 @@ design in *Ainslie-AFFT specification*.
 
 These notes describe the tile of the current plan, whose outline follows from
 the resized partition (*Ainslie-AFFT specification*, Floorplan). Figures
-measured on a layout come from tile run T13 with partition run P15 inside,
-the release build of commit b35dd0c, whose layouts repeat T12's and P14's to
-the bit, and each names the run that made it.
+measured on a layout name the run that made them. The clock figures and
+the partition's budgets come from release 1.1, tile run T15 with partition
+run P17 inside (commit 2d21089); the rest come from release 1.0, tile run
+T13 with partition run P15 (commit b35dd0c), unless they name another run.
 
 Views
 -----
@@ -186,16 +187,20 @@ From release 1.1 it is about 545 ps at SS and at most 550 ps: about 200 ps of
 matched trunk to each partition's clock pin, the four pins within 10 ps, and
 the partition's mean insertion of about 345 ps beyond it, every partition sink
 within 20 ps of that mean and every tile register within 30 ps of the target.
-Release 1.0 (T13, described below) was built to about 502 ps. The limits are 595 ps of insertion and 100 ps of skew across the flat
-tile at SS, measured with the SDC's 5% late derate.
+Release 1.1 (T15, below) is built to about 537 ps: the trunk brings the
+four partition clock pins within 2.7 ps of each other at about 202 ps, and
+each copy's sinks lie within 33.4 ps of each other beyond it. Release 1.0
+(T13) was built to about 502 ps. The limits are 595 ps of insertion and
+100 ps of skew across the flat tile at SS, measured with the SDC's 5% late
+derate.
 Neighbours on the shared grid must be built to the same target latency,
 because every port budget counts from the mean clock arrival at our port
 registers. A neighbour with more insertion than ours loses the difference from
-its budget, and one with less gains it at setup and loses it at hold. In T13
-that mean is 553.4 ps at SS, 410.2 ps at TT and 330.5 ps at FF for ``clk``,
-and 169.4 ps at SS for ``pclk`` (T13 sign-off).
+its budget, and one with less gains it at setup and loses it at hold. In T15
+that mean is 488.0 ps at SS, 365.5 ps at TT and 297.6 ps at FF for ``clk``,
+and 180.9 ps at SS for ``pclk`` (T15 sign-off).
 
-.. list-table:: Flat insertion of T13 with P15, min to max (spread) in ps
+.. list-table:: Flat insertion of T15 with P17, min to max (spread) in ps
    :header-rows: 1
 
    * - sinks
@@ -205,46 +210,41 @@ and 169.4 ps at SS for ``pclk`` (T13 sign-off).
      - FF
    * - every flop and SRAM clock pin
      - 30,868
-     - 462.3 to 630.6 (168.3)
-     - 368.9 to 475.2 (106.3)
-     - 315.3 to 399.5 (84.2)
+     - 470.7 to 568.0 (97.2)
+     - 351.7 to 432.0 (80.3)
+     - 284.5 to 360.1 (75.6)
    * - tile registers and SRAMs
      - 11,984
-     - 542.1 to 630.6 (88.6)
-     - 401.4 to 475.2 (73.8)
-     - 322.9 to 395.2 (72.3)
+     - 470.7 to 568.0 (97.2)
+     - 351.7 to 432.0 (80.3)
+     - 284.5 to 358.1 (73.7)
    * - ``u_coset0`` (SW)
      - 4,721
-     - 462.3 to 534.2 (71.9)
-     - 368.9 to 425.5 (56.7)
-     - 315.3 to 367.3 (52.0)
+     - 493.4 to 526.7 (33.4)
+     - 378.9 to 415.8 (37.0)
+     - 315.7 to 357.3 (41.7)
    * - ``u_coset1`` (SE)
      - 4,721
-     - 499.2 to 571.1 (71.9)
-     - 402.5 to 459.2 (56.7)
-     - 347.5 to 399.5 (52.0)
+     - 493.2 to 526.5 (33.4)
+     - 380.3 to 417.3 (37.0)
+     - 318.4 to 360.1 (41.7)
    * - ``u_coset2`` (NW)
      - 4,721
-     - 464.7 to 536.6 (71.9)
-     - 371.2 to 427.9 (56.7)
-     - 317.8 to 369.8 (52.0)
+     - 495.1 to 528.4 (33.4)
+     - 380.7 to 417.7 (37.0)
+     - 317.4 to 359.1 (41.7)
    * - ``u_coset3`` (NE)
      - 4,721
-     - 495.9 to 567.8 (71.9)
-     - 399.3 to 456.0 (56.7)
-     - 344.4 to 396.4 (52.0)
+     - 492.3 to 525.6 (33.4)
+     - 379.3 to 416.3 (37.0)
+     - 317.5 to 359.1 (41.7)
 
-T13 misses both limits at SS and TT, so flat insertion is still open; the
-best run, T11 with P11, read 476.0 to 594.9 ps (118.9 ps) at SS. The latest
-sink is a result register of the output stage
-(``u_stream_out.g_coset[1].g_entry[9].data_q[58]``). Each partition copy
-stays within 72 ps, but the east copies' sinks arrive 31 to 37 ps after the
-west copies' by their means, and the tile's registers come after all four:
-the tree stage balanced them to the latest gated group, which one late leaf
-made 48 ps later than in T11 (runs/eighth_pass.rst). The east copies' lag
-sits on one net, from the east foot buffer of the trunk to the east split
-buffer, which the router took through the west lane (172.1 um against
-94.7 um in the west; runs/ninth_pass.rst). ``pclk`` has no insertion limit.
+T15 meets both limits at every corner (``make own-insertion``). The tile's
+own registers set the window at SS: the earliest is a Taylor stream register
+(``u_taylor.u_stream.store_data[41]``), the latest a result register of the
+output stage (``u_stream_out.g_coset[1].g_entry[2].data_q[68]``); the four
+copies lie inside it, within 2.8 ps of each other. T13 (release 1.0) read
+462.3 to 630.6 ps (168.3 ps) at SS. ``pclk`` has no insertion limit.
 
 Port budgets
 ------------
@@ -285,10 +285,17 @@ The output stream's 500 ps is meant for a consumer two tiles away. With its
 ``func`` budget, one ``scan_in`` path misses flat setup (see What was run).
 
 The partition's own budgets are internal to the tile, one per port group and
-mode. They are still those generated from T5 with P7, which P11 signs off
-against. Budgets renewed from T9 with P11 were built as run P13, whose
-sign-off failed, and were withdrawn. Flat timing across both levels is
-therefore the check of every path that crosses a partition boundary.
+mode. Release 1.1's partition (P17) was built and signed off against those
+generated from T5 with P7. On T15 with P17 they read more slack in the
+partition alone than flat at 523 port and copy pairs (result hold up to
+25.5 ps), and flat hold at SS missed by 0.1 ps on one result path out of
+``u_coset0``. The budgets files now in the repository were generated from
+T15 with P17 by the slack-based generator (*Ainslie-AFFT specification*,
+Port budgets): each leaves the partition alone 5 ps less slack than the
+worst copy flat, at the slow corner for setup and the fast one for hold,
+except where the partition's port limits bind. No partition has been built
+with them yet. Flat timing across both levels is the check of every path
+that crosses a partition boundary.
 
 Power
 -----

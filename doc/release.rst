@@ -1,5 +1,145 @@
-Ainslie-AFFT release 1.0
-========================
+Ainslie-AFFT releases
+=====================
+
+Release 1.1
+-----------
+
+Release 1.1 hands chip integration the same tile ``afft_tile`` and
+partition ``afft_coset`` as release 1.0, with the clock trees rebuilt to one
+target latency (specification, Clock tree). The function is unchanged: the
+RTL is that of release 1.0.
+
+**The release is not signed off.** The partition says SIGNOFF PASS, also
+with ``--release``. The tile fails sign-off on data slew at six pins of one
+net, and flat timing misses hold at the slow corner by 0.1 ps on one path.
+Flat clock insertion and skew, missed in 1.0, pass.
+
+What was built
+~~~~~~~~~~~~~~
+
+Release 1.1 is commit 2d21089: a fresh clone of f1ea300 into an empty build
+folder, and one command::
+
+    make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_CORES=8
+
+During the build the clone was moved to 2d21089, which renews the
+partition's record and changes no input of any stage (runs/eleventh_pass.rst).
+The command built the partition (run P17) and the tile (run T15) from
+synthesis to GDS, signed off each level, ran the own checks and collected
+the hand-off. The partition's sign-off was run again with ``--record`` and
+``--release`` from the same clone.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Clock: each partition copy balanced leaf by leaf to a goal and trimmed by
+  threshold voltage once routed (33.4 ps from its pin at SS, 71.9 ps in
+  1.0); the tile's trunk with feet below the splits, a double-spacing rule
+  and a check after routing (pins within 2.7 ps, 31 to 37 ps apart in 1.0);
+  the tile's registers aimed at the target latency.
+- The MANIFEST says which reports to use for hold across the partition
+  boundary.
+- The port budgets are those of 1.0 (from T5 with P7). The slack-based
+  generator and ``make budget-check`` are in the release commit but were not
+  used to build it.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - verdict (run)
+   * - ``afft_coset``, ``signoff run``
+     - **SIGNOFF PASS**, 28 checks (P17, with ``--record``; the run in
+       ``make signoff`` failed ``record`` alone, setup having moved from
+       +51.8 to +29.6 ps): setup +29.6 ps at SS, hold +8.3 ps at FF, clock
+       slew 35.1 ps at TT, port skew 18.4 ps, IR drop 0.487% VDD and 0.463%
+       VSS of 0.70 V, DRC and LVS clean
+   * - ``afft_coset``, ``signoff run --release``
+     - **SIGNOFF PASS**, 29 checks (P17)
+   * - ``afft_tile``, ``signoff run``
+     - **SIGNOFF FAIL** (T15): ``electrical``, 6 pins of one net over the
+       320 ps slew limit at SS, worst 340.9 ps. 29 checks pass: setup
+       +11.0 ps at SS, hold +5.2 ps at FF, clock slew 41.9 ps at TT, port
+       skew 19.8 ps, IR drop 0.945% VDD, 0.944% VSS and 0.756% VDDA of
+       0.70 V, DRC, LVS, ``levels``, ``record``
+   * - ``afft_tile``, ``signoff run --release``
+     - not run (the level fails sign-off)
+   * - flat timing across both levels (own check)
+     - **FAIL**: hold at SS -0.1 ps on one path out of ``u_coset0``, in
+       ``func`` and ``shift``; setup +7.7 ps at SS and +210.9 ps at FF, hold
+       +5.2 ps at FF
+   * - flat clock insertion and skew (own check)
+     - pass: 470.7 to 568.0 ps at SS, skew 97.2 ps (80.3 ps at TT, 75.6 ps
+       at FF), against 595 and 100 ps
+   * - four-state reset, scan shift through 21 chains, SLVT share, sensor
+       keep-out, floorplan and utilization (48.44%), IR per rail and both
+       levels together (1.591% VDD, 1.563% VSS, 0.840% VDDA of 0.63 V), pin
+       map (own checks)
+     - pass (T15 with P17)
+
+IR figures: each level's drop is stated against the nominal 0.70 V, as
+sign-off states it; against the slow corner's 0.63 V the partition reads
+0.541% VDD and 0.514% VSS, and both levels together 10.02 mV (1.591%) on
+VDD and 9.85 mV (1.563%) on VSS, within 2% of 0.63 V.
+
+What sign-off left partial
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off's own notes on this build:
+
+- RTL-to-netlist equivalence is not a full proof: 275 of 15,604 compare
+  points of the partition and 82 of 39,632 of the tile rest on 20,000
+  random cycles.
+- DRC ran on a sample of windows: 36 of the partition's 160 and 236 of the
+  tile's 1,178.
+- LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins and no device was extracted; at the tile the partition is
+  traced to its pins and not checked inside.
+- The SRAM and register file views are typical only, so every path through
+  them is an estimate, with a 10% derate.
+
+Hand-off contents
+~~~~~~~~~~~~~~~~~
+
+As for 1.0 (below), from this build: ``build/handoff`` with 77 files and
+their sha256 sums in ``MANIFEST``, which names commit 2d21089 and now says
+that hold across the partition boundary is judged with the flat reports
+(the section "out of u_cosetN" of ``afft_tile_flat_MODE_CORNER.u_cosetN.rpt``),
+since the partition's Liberty views hold late clock-to-output delays only.
+The budgets files in the hand-off are those the partition was built with
+(from T5 with P7).
+
+Pending list
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - figure and cause
+   * - tile data slew
+     - 6 pins of ``_03889_`` up to 340.9 ps against 320 ps at SS (T15). The
+       net read 301.6 ps once routed; the ECO stage's second whole reroute
+       moved it over, and no round followed. Commit ee0ab77 (after the
+       release) repairs within 30 ps of the limit and adds a third round;
+       on T15's routed database it left no miss. Not built.
+   * - flat hold at SS
+     - -0.1 ps, ``u_coset0/u_drain.result_data[105]`` to
+       ``u_stream_out.g_coset[0].arrive_data[105]`` (T15 with P17). The
+       tile's sign-off reads the path through the partition's late-only
+       view; the partition's result hold budget let it read up to 25.5 ps
+       more slack alone than flat. Budgets regenerated from this build
+       (2087589, after the release) ask 17 ps more. Not built.
+
+The 1.0 pending row on flat insertion and skew is closed by this build.
+
+Release 1.0
+-----------
 
 Release 1.0 hands chip integration the Reed-Solomon encoder tile
 ``afft_tile`` (additive FFT over GF(2^64), rate 1/4) in ASAP7 at 1.0 GHz,
@@ -12,7 +152,7 @@ check of clock insertion and skew misses its limits, and stays on the
 pending list (see Open items).
 
 What was built
---------------
+~~~~~~~~~~~~~~
 
 Release 1.0 is built from commit b35dd0c: a fresh clone into an empty build
 folder, and one command::
@@ -27,7 +167,7 @@ commit 272c7fd, to the bit (every stage database, the GDS geometry and the
 sign-off figures). The run is recorded in runs/ninth_pass.rst.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +199,7 @@ Verdicts
      - pass (T13 with P15; the pin map and the pads' currents from commit 841c0fe, run on the same layouts after the build)
 
 Hand-off contents
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make handoff`` (part of ``make signoff``) collects, under
 ``build/handoff``, from the routed databases and committed files alone:
@@ -118,7 +258,7 @@ reset sequence, scan) is in *Ainslie-AFFT integration notes*; what is seen
 at the ports and in the registers is in *Ainslie-AFFT interface*.
 
 Open items
-----------
+~~~~~~~~~~
 
 One row stands on the pending list (``signoff/pending``):
 
@@ -150,7 +290,7 @@ power, and the mutant survivors that no test reaches from the ports. No
 chip-level check has been run with these views.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 On a machine with the tools that the README names::
 

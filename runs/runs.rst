@@ -362,9 +362,42 @@ after it.
      - 0
      - 9,232.6
      - tenth_pass.rst
+   * - P17
+     - f1ea300 (release 1.1 build: ``make signoff`` on a fresh clone into an empty folder; the record renewed at 2d21089 during the build)
+     - afft_coset
+     - sign-off: first run fails ``record`` alone (setup +29.6 ps against the recorded +51.8 ps); again with ``--record``, SIGNOFF PASS; ``--release`` SIGNOFF PASS (29 checks); insertion from the clock pin 314.1 to 347.5 ps (33.4 ps); utilization 48.44%
+     - +29.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 5,776.5
+     - eleventh_pass.rst
+   * - T15
+     - f1ea300 (release 1.1 build, with P17)
+     - afft_tile
+     - sign-off: every check passes but ``electrical`` (6 pins of one net over the 320 ps slew limit at SS, up to 340.9 ps, after the ECO stage's second whole reroute); partition clock pins within 2.1 ps routed and 2.7 ps after the ECO stage; flat insertion 470.7 to 568.0 ps, skew 97.2 ps at SS (check passes); flat hold at SS -0.1 ps on one path out of ``u_coset0`` (check fails)
+     - +11.0
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,199.7
+     - eleventh_pass.rst
+   * - te, te2, t15eco
+     - d23d526, b2e5188, ed7e2ff (scratch trials beside the release build)
+     - afft_tile
+     - te: hold repair at global route (23.8 min stage, routed hold -7.4 ps, ECO rounds of 2,988 and 2,008 nets); te2: reconnected cells send only their changed nets (1,576 nets, incremental reroute left 2,016 markers); t15eco: T15's ECO stage again with the slew margin and a third round (0 slew misses, round 2 routed incrementally)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - eleventh_pass_trials.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14, T12, P15, T13, P16 and T14 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14, T12, P15, T13, P16, T14, P17 and T15 are their sign-off runs'. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1
