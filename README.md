@@ -62,9 +62,9 @@ flat insertion and skew missed (462.3 to 630.6 ps, 168.3 ps); doc/release.rst
 keeps it.
 
 CI (`make test` on a fresh clone with an empty HOME) passed at 2d21089 in
-16.2 minutes, beside the release build; the commits after it change the
-ECO stage (not in CI, which does not route), the budgets files (read by CI's
-partition placement) and the records.
+16.2 minutes, beside the release build, and at bdf3d52 (the ECO change, the
+new budgets files, which CI's partition placement reads, and the records)
+in 14.5 minutes; the commit after it changes this README only.
 
 ## Targets
 
