@@ -313,6 +313,15 @@ proc legalize_round {placed} {
   return $nets
 }
 
+# A round that stands: its database is written, extracted and read back,
+# and its figures reported.
+proc keep_round {tag} {
+  write_db $::build_dir/eco.odb
+  extract_database eco
+  read_routed_parasitics eco
+  report_checks_summary $tag eco
+}
+
 # Returns the markers left. A pin that an untouched net's wires have left
 # without an access point stops the router (DRT-1231). The nets on that pin's
 # cell then lose their wires too, and the route starts again. At this density
@@ -842,10 +851,7 @@ if {$after > $before} {
   file copy -force $markers_file $build_dir/eco_drc.rpt
   file mtime $build_dir/eco.odb [clock seconds]
 } else {
-  write_db $build_dir/eco.odb
-  extract_database eco
-  read_routed_parasitics eco
-  report_checks_summary "ECO round 1" eco
+  keep_round "ECO round 1"
 
   # ROUND 2: HOLD, SLEW AND SETUP ON THE ROUTED ROUND 1
   # Rerouting moves hold by a few ps, the moved clock buffers were estimated,
@@ -908,10 +914,7 @@ if {$after > $before} {
     if {$left > $after} {
       report_line "ECO round 2 leaves $left markers against $after, so round 1 stands"
     } else {
-      write_db $build_dir/eco.odb
-      extract_database eco
-      read_routed_parasitics eco
-      report_checks_summary "ECO round 2" eco
+      keep_round "ECO round 2"
 
       # ROUND 3: DATA SLEW
       # Round 2's reroute can leave new slew misses, which no later round
@@ -928,10 +931,7 @@ if {$after > $before} {
         if {$left > $round2_left} {
           report_line "ECO round 3 leaves $left markers against $round2_left, so round 2 stands"
         } else {
-          write_db $build_dir/eco.odb
-          extract_database eco
-          read_routed_parasitics eco
-          report_checks_summary "ECO round 3" eco
+          keep_round "ECO round 3"
         }
       }
     }
