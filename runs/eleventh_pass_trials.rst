@@ -61,7 +61,8 @@ undid the leaf trim that the round had just made on the routed parasitics.
 Trial te2 ran the ECO stage on te's routed database with ``legalize_round``
 changed so that a cell that kept its master and place stays locked through
 legalisation and sends only its changed pins' old and new nets to the router
-(commit b2e5188, on a branch, not in the flow).
+(a change on a scratch branch on top of 2d21089, whose commit is not in
+this repository and which is not in the flow).
 
 - Round 1 listed 1,576 nets (te: 2,988): 794 cells added, resized or moved,
   851 cells reconnected in place, whose changed pins' nets were all among the

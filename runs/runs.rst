@@ -385,7 +385,7 @@ after it.
      - 9,199.7
      - eleventh_pass.rst
    * - te, te2, t15eco
-     - d23d526, b2e5188, ed7e2ff (scratch trials beside the release build)
+     - te: d23d526; te2: 2d21089 with a scratch change to the ECO's net list, not in this repository; t15eco: ee0ab77's ECO script (scratch trials beside the release build)
      - afft_tile
      - te: hold repair at global route (23.8 min stage, routed hold -7.4 ps, ECO rounds of 2,988 and 2,008 nets); te2: reconnected cells send only their changed nets (1,576 nets, incremental reroute left 2,016 markers); t15eco: T15's ECO stage again with the slew margin and a third round (0 slew misses, round 2 routed incrementally)
      - n/a
