@@ -72,9 +72,12 @@ this repository and which is not in the flow).
   before, so the round fell back to a whole reroute, as the stage does.
 
 The list is now right, but an incremental reroute of about 1,600 nets around
-hundreds of new cells between locked neighbours does not route clean: the
-nets that were left untouched hold the tracks over the new cells' pins. The
-change is therefore not in the flow. A round that reroutes the nets around
+hundreds of new cells between locked neighbours does not route clean. This
+record first said that the nets left untouched held the tracks over the new
+cells' pins; that was a guess, and trial d1 (runs/twelfth_pass_trials.rst)
+read the markers and showed it wrong: the router had taken most of those
+neighbours up and routed them again itself, and stalled. The change is
+therefore not in the flow. A round that reroutes the nets around
 each new cell as well, or fewer new cells (repair earlier, as in te), remains
 to be tried.
 
