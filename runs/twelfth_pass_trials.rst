@@ -1,9 +1,9 @@
 Trials beside the release 1.1 rebuild: ECO reroute, tile clock spread
 =====================================================================
 
-Two pieces of work ran beside the rebuild of release 1.1
-(runs/twelfth_pass.rst), each in a scratch folder of its own. Neither is in
-the build.
+Three pieces of work ran beside the rebuild of release 1.1
+(runs/twelfth_pass.rst), each in a scratch folder of its own. None is in the
+build.
 
 Incremental reroute of a short ECO list at the tile (trial d1)
 --------------------------------------------------------------
@@ -83,3 +83,47 @@ tree builder drew across an SRAM, and one gated group split by a buffer
 level. A tree-stage step that moves a non-leaf clock buffer to its loads'
 side of a macro, as the stage already moves leaf buffers to their flops
 (``centre_leaf_buffers``), would answer the first; it is not written.
+
+Tile register tree balanced on global-route parasitics (trial g1)
+-----------------------------------------------------------------
+
+The rebuild's tile (T16) read 471.6 to 524.0 ps at the tree stage and 486.7
+to 612.9 ps at global route (spread 52.4 to 126.2 ps). The latest sinks at
+global route were ``u_control.g_cfg[0]`` (612.9 ps) and the SRAM
+``u_row_buffer.u_half1`` (577.9 ps against 506.8 to 513.0 ps for the other
+three). Both hang on one feeder chain: ``clkbuf_1_1_0_clk`` at (187.3,
+121.2) um, the repeater ``wire7300`` at (204.1, 157.1) um, then
+``clkfeed_24_1`` to ``_3`` towards (160.4, 105.3) um. Read on T16's tree
+database with the stage's own global route and at SS (a scratch script,
+``report_checks -format full_clock_expanded``), the load on
+``clkbuf_1_1_0_clk`` rose from 16.9 fF (placement estimate) to 34.3 fF,
+``wire7300`` from 37.7 to 78.8 ps and ``clkfeed_24_2`` from 30.3 to 71.5 ps:
+those wires cross the middle of the spine, where the sensor's keep-out stands
+(the sensor is centred on the die), and global routing takes them round it.
+The tree stage balances on the placement estimate, which does not see the
+keep-out, an SRAM or a partition in a wire's way.
+
+Trial g1 let the tree stage's register balance (``balance_register_tree``:
+feeders, group and leaf delay chains, leaf flavour trims) read global-route
+parasitics: one global route before it (227 s), then an incremental global
+route before each estimate (5 to 37 s each), with the goal raised by the gap
+between the two estimates' flop means (493.1 and 522.3 ps). It ran from
+T16's placement with P18's views, on 4 threads, from a clone of commit
+d1d1345 with the change uncommitted.
+
+- On the session's own global route the balance brought the flops from
+  425.8 to 616.8 ps to 510.5 to 577.9 ps.
+- The stage's own report (placement estimate, as in the flow) then read
+  457.2 to 527.4 ps (70.2 ps; T16: 52.4 ps), and the stage took 18.8
+  minutes (T16: 13).
+- The global-route stage, which routes afresh, read 486.8 to 623.7 ps
+  (136.8 ps; T16: 126.2 ps). ``u_row_buffer.u_half1`` came back to
+  493.8 ps, but the latest sink was now ``u_stream_out.g_coset[1].g_entry[2]``
+  (623.7 ps), the group whose parent net went round an SRAM in T15.
+
+A fresh global route sends other clock wires round the obstacles, so a
+balance tuned to one global route does not hold for the next. The change is
+not in the flow. What the trials point to is the wires' paths themselves:
+clock nets that cross the sensor keep-out, an SRAM or a partition, planned
+round them at the tree stage or routed ahead of the signal nets as the
+trunk is.
