@@ -384,8 +384,12 @@ be asserted alone.
    ``pclk`` edge after ``presetn`` rises.
 #. Load all 55 entries of every coset's twiddle table over APB while the tile
    is disabled and idle, since the tables have no reset and are unknown after
-   power-up.
+   power-up and after scan test.
 #. Set ``CTRL.ENABLE``. ``in_tready`` stays low until then.
+
+``pclk`` may stop between APB accesses. The status synchronizers sample on
+``pclk`` edges, so the first reads after a restart can return status from
+before the stop.
 
 In ``test_mode`` each reset port drives its reset tree directly, bypassing its
 synchronizer, and must be low for at least one cycle of its clock.

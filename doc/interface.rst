@@ -62,6 +62,7 @@ has left reset, that port accepts no transfer.
        until the next request.
    * - ``presetn`` rises
      - APB accesses are accepted from the sixth ``pclk`` edge after the rise.
+       An access started earlier waits, with ``pready`` low, until then.
 
 Minimum reset lengths:
 
@@ -123,17 +124,21 @@ disagree, the tile realigns to the source:
        beat up to and including the next beat with ``in_tlast`` is discarded;
        the beat after that is beat 0 of a new row
 
-A discarded row produces no codeword. After a core reset in the middle of a
-row the tile starts at beat 0 while the source may still be sending the old
-row: the source's ``in_tlast`` then comes early, and the rule above drops the
-rest of the old row.
+The core sets the bit in ``ERROR`` within three ``clk`` cycles of the
+offending beat. A discarded row produces no codeword. After a core reset in
+the middle of a row the tile starts at beat 0 while the source may still be
+sending the old row: the source's ``in_tlast`` then comes early, and the rule
+above drops the rest of the old row.
 
 Enable. ``in_tready`` is high only while the tile is enabled, or while a row
 that was started before the tile was disabled is still arriving. Clearing
 ``CTRL.ENABLE`` in the middle of a row accepts that row to its end (its
 ``in_tlast`` beat, or the end of a discard), then lowers ``in_tready``. Every
 accepted row is encoded and drained whatever the enable does. The tile is
-idle when no row remains anywhere, from the input buffer to the output FIFO.
+idle when no row remains anywhere, from the input buffer to the output FIFO,
+and no row or discard is being received. The core's idle flag rises within
+six ``clk`` cycles of the last output beat, or of the ``in_tlast`` that ends a
+dropped row.
 
 Output stream
 -------------
@@ -210,7 +215,8 @@ APB
      - error response, valid in the cycle where ``pready`` is high
 
 Accesses follow APB3 (setup phase, access phase, wait states while ``pready``
-is low). ``pslverr`` is returned, and a write has no effect, in these cases:
+is low). ``pslverr`` is returned in these cases, and the write has no effect
+except where the table says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -221,20 +227,23 @@ is low). ``pslverr`` is returned, and a write has no effect, in these cases:
      - ``pslverr``, read data 0
    * - write to a read-only register
      - ``pslverr``
-   * - write to ``CTRL``, ``ERROR`` or ``TWIDDLE_WRITE`` while the core is in
-       reset, or cut by a core reset
-     - ``pslverr``
+   * - write to ``CTRL``, ``ERROR`` or ``TWIDDLE_WRITE`` that starts while
+       ``STATUS.CORE_RESET`` reads 1
+     - ``pslverr``, no effect
+   * - write to ``CTRL``, ``ERROR`` or ``TWIDDLE_WRITE`` cut by a core reset,
+       that is pending, or started, before ``STATUS.CORE_RESET`` reads 1 (up
+       to about 21 ns after ``rst_n`` falls)
+     - ``pslverr``, and the write may have taken effect
    * - ``TWIDDLE_WRITE`` while the tile is enabled or not idle
      - ``pslverr``, no table changes
    * - ``SENSOR_REQUEST`` write while a conversion is running
      - ``pslverr``, the running conversion goes on
 
 Writes to ``CTRL``, ``ERROR`` and ``TWIDDLE_WRITE`` are carried to the core by
-a request and acknowledge handshake, so their access has wait states (about
-four ``pclk`` cycles). Every other access completes in its first access
-cycle. Reads never wait and never fail for a core reset: they return status
-synchronized into ``pclk``, which lags the core by at most three ``pclk``
-cycles.
+a request and acknowledge handshake, so their access has wait states (at most
+four). Every other access completes in its first access cycle. Reads never
+wait and never fail for a core reset: they return status synchronized into
+``pclk``, which lags the core by at most three ``pclk`` cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -287,7 +296,8 @@ Register map
      - rw
      - 0
      - [1:0] ``SELECT`` (0 temperature, 1 core supply, 2 sensor supply VDDA,
-       3 reserved). A write starts a conversion; a read returns the last
+       3 reserved: it runs a conversion like the others, whose ``CODE`` has
+       no meaning). A write starts a conversion; a read returns the last
        ``SELECT``.
    * - 0x024
      - ``SENSOR_RESULT``
@@ -301,13 +311,15 @@ Register map
      - 0x4146_0001
      - tile identifier
 
+Bits not listed read 0, and writes to them are ignored.
+
 Twiddle tables. Each partition has its own table of 55 entries (0 to 54) of
 64 bits in the internal basis; the specification gives their values for
 each coset, and entries 55 to 63 are unused but writable. A table write is
 allowed only while the tile is disabled and idle, so it never meets an FFT
 reading the table. Entries keep their values through both resets and are
-unknown after power-up, so software loads all 55 entries of every coset
-before the first row.
+unknown after power-up and after scan test, so software loads all 55 entries
+of every coset before the first row.
 
 Sensor. ``SENSOR_REQUEST`` starts one conversion of the selected quantity.
 ``STATUS.SENSOR_BUSY`` is high from the write until the result is in
@@ -343,13 +355,16 @@ the errors and the twiddle tables.
        can be taken on the second ``clk`` edge after the core applies it.
      - ``afft_control`` ``enable_q``; ``afft_stream_in`` ``ready_q`` is
        registered from ``accept_rows``
-   * - ``CTRL`` or ``STATUS`` read after a ``CTRL`` write
+   * - ``CTRL``, ``STATUS`` or ``ERROR`` read after a ``CTRL`` or ``ERROR``
+       write
      - The write completes only after the core has applied it, and the
        acknowledge and the status cross by synchronizers of equal depth, so
        every read that starts after the write completes returns the new
-       enable.
-     - ``afft_control`` ``ack`` rises with ``enable_q``; ``afft_apb``
-       ``u_ack_sync``, ``u_status_sync``
+       enable. An ``ERROR`` read that starts after a W1C write completes
+       returns the bit cleared, unless a new error of that kind has been
+       raised since.
+     - ``afft_control`` ``ack`` rises with ``enable_q`` and ``errors_q``;
+       ``afft_apb`` ``u_ack_sync``, ``u_status_sync``
    * - ``ERROR`` write of 1 to a bit and a new error of that kind in the same
        ``clk`` cycle
      - The new error wins, the bit stays set.
@@ -423,7 +438,7 @@ Streams and flow control
    * - A new row while both row-buffer halves are full
      - ``in_tready`` stays low until the Taylor engine releases a half. The
        first beat of a row is taken no earlier than the fifth ``clk`` edge
-       after the previous row's last beat.
+       after the previous beat with ``in_tlast``.
      - ``afft_stream_in`` ``start_allowed``, ``SETTLE_CYCLES``;
        ``afft_row_buffer`` ``wr_ready``
    * - Row commit and Taylor release in the same cycle
@@ -537,7 +552,9 @@ Where a reset meets traffic:
    * - ``rst_n`` during an output codeword
      - ``out_tvalid`` falls before the output logic resets. The beats already
        taken stay with the consumer, no ``out_tlast`` follows for that
-       codeword, and the next codeword starts at its beat 0.
+       codeword, and the next codeword starts at its beat 0. A consumer that
+       is not reset with ``rst_n`` receives the cut beats and the next
+       codeword as one packet of more than 512 beats, which it must drop.
      - ``afft_reset_sync`` ``port_enable``; ``afft_stream_out``
    * - ``rst_n`` during an APB write to ``CTRL``, ``ERROR`` or
        ``TWIDDLE_WRITE``
@@ -545,10 +562,10 @@ Where a reset meets traffic:
        effect. The enable and errors are cleared by the reset either way, and
        a twiddle entry may have been written.
      - ``afft_apb`` ``pending`` and ``core_in_reset``
-   * - APB access while the core is in reset
-     - Reads complete normally and ``STATUS.CORE_RESET`` reads 1. Writes to
-       ``CTRL``, ``ERROR`` and ``TWIDDLE_WRITE`` end with ``pslverr`` and no
-       effect. The other registers are written as usual.
+   * - APB access while ``STATUS.CORE_RESET`` reads 1
+     - Reads complete normally. Writes to ``CTRL``, ``ERROR`` and
+       ``TWIDDLE_WRITE`` that start while it reads 1 end with ``pslverr``
+       and no effect. The other registers are written as usual.
      - ``afft_apb`` ``core_write`` with ``core_in_reset``
    * - APB access in the first cycles after ``rst_n`` rises
      - Reads complete. Core writes end with ``pslverr`` until the APB side
