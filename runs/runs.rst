@@ -395,9 +395,42 @@ after it.
      - 0 (router)
      - n/a
      - eleventh_pass_trials.rst
+   * - P18
+     - d1d1345 (rebuild of release 1.1 with ee0ab77 and 2087589: ``make signoff`` on a fresh clone into an empty folder, unfinished; no report kept)
+     - afft_coset
+     - sign-off: SIGNOFF PASS (29 checks, ``record`` included); insertion from the clock pin 311.7 to 341.5 ps (29.8 ps); ``--release`` not run
+     - +31.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - n/a (not kept)
+     - twelfth_pass.rst
+   * - T16
+     - d1d1345 (the same rebuild, with P18)
+     - afft_tile
+     - GDS; sign-off started, its verdict lost with the build folder; ECO rounds of 8,204 and 2,030 nets, both whole reroutes, no slew miss after round 2; tile registers 463.1 to 607.6 ps alone at SS (56 sinks past 595 ps, a feeder chain round the sensor keep-out); no own check ran
+     - +27.8 (ECO stage)
+     - n/a
+     - +5.0 (ECO stage)
+     - 0
+     - n/a (not read)
+     - n/a (not kept)
+     - twelfth_pass.rst
+   * - d1, g1
+     - d1: d1d1345 with te2's change, not in this repository; g1: feb05fd with a scratch change to the tile's register balance, not in this repository (scratch trials beside the rebuild)
+     - afft_tile
+     - d1: ECO round 1 of 1,624 nets routed incrementally stalled at 2,040 markers from iteration 5 to 40 (54 minutes); g1: register balance on global-route parasitics, global route read 486.8 to 623.7 ps (136.8 ps; T16 126.2 ps), not adopted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d1: 2,040 (router)
+     - n/a
+     - twelfth_pass_trials.rst
 
 From P4 on, slack after the tree is read with propagated clocks, and the
-figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14, T12, P15, T13, P16, T14, P17 and T15 are their sign-off runs'. T6's tree
+figures of P4, P6, T4, P7, T5, P8, P11, T8, T9, T10, P13, T11, P14, T12, P15, T13, P16, T14, P17, T15 and P18 are their sign-off runs'; T16's are its ECO stage's. T6's tree
 stage ran at commit 79ba979 and its ECO stage at 08bf17f.
 
 Cell areas include taps and exclude macros, except where stated. P1 and T1

@@ -109,7 +109,7 @@ parasitics: one global route before it (227 s), then an incremental global
 route before each estimate (5 to 37 s each), with the goal raised by the gap
 between the two estimates' flop means (493.1 and 522.3 ps). It ran from
 T16's placement with P18's views, on 4 threads, from a clone of commit
-d1d1345 with the change uncommitted.
+feb05fd (whose flow is d1d1345's) with the change uncommitted.
 
 - On the session's own global route the balance brought the flops from
   425.8 to 616.8 ps to 510.5 to 577.9 ps.

@@ -48,14 +48,20 @@ hand-off's MANIFEST names 2d21089.
   shift (21 chains), SLVT (0.2%), keep-out, floorplan, partition
   utilization (48.44%), IR per rail and both levels together, pin map.
 
-**After the release build (not yet built).** Commit ee0ab77 repairs data
-slew within 30 ps of the limit in the ECO stage and adds a third round;
-run again on T15's routed database it left no slew miss and routed its
-second round incrementally (runs/eleventh_pass_trials.rst). Commit 6580169
-makes the partition's port budgets follow flat slack less 5 ps, with a
-check (`make budget-check`), and 2087589 commits budgets generated from
-T15 with P17. No partition or tile has been built with them, so HEAD's
-flow differs from the release build's; the next build must show them.
+**After the release build (rebuild unfinished).** Commit ee0ab77 repairs
+data slew within 30 ps of the limit in the ECO stage and adds a third
+round; run again on T15's routed database it left no slew miss and routed
+its second round incrementally (runs/eleventh_pass_trials.rst). Commit
+6580169 makes the partition's port budgets follow flat slack less 5 ps,
+with a check (`make budget-check`), and 2087589 commits budgets generated
+from T15 with P17. A clean `make signoff` of commit d1d1345, which carries
+both, did not finish (runs/twelfth_pass.rst). Its partition P18 signed off
+(SIGNOFF PASS, 29 checks) and its tile T16 reached GDS with no slew miss
+left by the ECO stage, but the build folder was lost before T16's sign-off,
+the own checks and the hand-off ended, and no report from it was kept. T16's
+own registers read up to 607.6 ps at SS, on a feeder chain that global
+routing takes round the sensor keep-out, so HEAD's flow misses flat
+insertion and skew on that layout.
 
 Release 1.0 (commit b35dd0c, P15 and T13) signed off at both levels with
 flat insertion and skew missed (462.3 to 630.6 ps, 168.3 ps); doc/release.rst
@@ -125,7 +131,9 @@ reports):
   buffer), up to 340.9 ps against 320 ps at SS. The net read 301.6 ps once
   routed; the ECO stage's second whole reroute moved it over, and no round
   followed. Commit ee0ab77 repairs nets within 30 ps of the limit and adds a
-  third round; on T15's routed database it left no miss. Not yet built.
+  third round; on T15's routed database it left no miss, and T16's ECO
+  stage read no miss after its second round. No tile built with it has a
+  sign-off verdict.
 - Flat hold at SS (signoff/pending, flat_timing_hold): -0.1 ps on
   `u_coset0/u_drain.result_data[105]` to
   `u_stream_out.g_coset[0].arrive_data[105]`. The tile's sign-off times the
@@ -133,12 +141,13 @@ reports):
   and the ECO stage left 31 endpoints under their target at SS. The
   partition's result hold budget, still from T5 with P7, let the partition
   read up to 25.5 ps more slack alone than flat; the regenerated budgets
-  (2087589) ask 17 ps more on those ports. Not yet built.
+  (2087589) ask 17 ps more on those ports. P18 was built with them; flat
+  timing has not run on a build that uses them.
 - Budgets per mode from the tile as built: generated from T15 with P17 and
   committed (they pass `make budget-check` in both modes, and P17 as built
-  keeps +22.1 ps setup and +0.1 ps hold under them), but no partition has
-  been built with them, so "the partition closes against its budgets" is
-  shown for P17 as built, not for a partition repaired to them. Where the
+  keeps +22.1 ps setup and +0.1 ps hold under them). P18, built with them,
+  signed off, but no report of that run was kept, so "the partition closes
+  against its budgets" stands on P17 as built in the records. Where the
   partition's port limits bind (550 ps, 300 ps on configuration, 0 ps for
   hold), the budgets stay far more pessimistic than flat: up to 494 ps of
   setup on the result outputs (runs/eleventh_pass_trials.rst).
@@ -146,13 +155,25 @@ reports):
   limit but over the plan's 85 ps; the tile's registers set it, spreading
   46.4 ps at the tree stage, 83.5 at global route and 97.2 after the ECO
   stage's whole reroutes.
+- Tile clock wires round obstacles (signoff/pending, flat_insertion_skew).
+  The tree stage balances the tile's registers on the placement estimate,
+  which sees no keep-out, SRAM or partition in a wire's way. In T16 one
+  feeder chain crossed the sensor keep-out, global routing took it round,
+  and 56 sinks of `u_control.g_cfg[0]` came out past 595 ps (tile alone
+  463.1 to 607.6 ps at SS). Balancing on global-route parasitics (trial g1)
+  moved the detour to another group (runs/twelfth_pass_trials.rst). Clock
+  wires planned round obstacles at the tree stage, or routed ahead of the
+  signal nets as the trunk is, are not written.
 - ECO rounds. T15's two rounds listed 5,812 and 2,524 nets and each routed
-  every net again (74 minutes). Hold repair at global route (trial te)
+  every net again (74 minutes); T16's listed 8,204 and 2,030 nets, again
+  whole reroutes (69 minutes). Hold repair at global route (trial te)
   halved the first round but took 19 minutes and still left 2,988 nets;
   sending only the changed pins' nets (trial te2) listed 1,576 but its
   incremental reroute left 2,016 markers. With ee0ab77 a second round of
   1,977 nets routed incrementally. Rounds under 2,000 nets are not yet the
-  rule.
+  rule, and an incremental reroute of 1,624 nets stalled at 2,040 markers
+  (trial d1). When round 2 or 3 is dropped, eco_drc.rpt keeps the dropped
+  round's markers, and round 3 writes the slew report twice.
 - The views' margins assume one input slew per corner (the 90th
   percentile at the partition pins of T11). At 36 of the 1,340 partition
   pins the slew is far higher (170 to 236 ps on `rst_n`, `cfg_valid`,
