@@ -70,7 +70,9 @@ keeps it.
 CI (`make test` on a fresh clone with an empty HOME) passed at 2d21089 in
 16.2 minutes, beside the release build, and at bdf3d52 (the ECO change, the
 new budgets files, which CI's partition placement reads, and the records)
-in 14.5 minutes; the commit after it changes this README only.
+in 14.5 minutes. It passed again at 7d6b374 (the interface, specification
+and integration notes, and the rebuild's records) in 23.4 minutes, alone on
+a 15-core machine; the commit after it changes this README only.
 
 ## Targets
 
