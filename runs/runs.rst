@@ -402,7 +402,7 @@ after it.
      - +31.4
      - 0
      - +2.9
-     - 0
+     - n/a (not kept)
      - 0
      - n/a (not kept)
      - twelfth_pass.rst
@@ -413,7 +413,7 @@ after it.
      - +27.8 (ECO stage)
      - n/a
      - +5.0 (ECO stage)
-     - 0
+     - n/a (not kept)
      - n/a (not read)
      - n/a (not kept)
      - twelfth_pass.rst

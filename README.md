@@ -60,8 +60,8 @@ both, did not finish (runs/twelfth_pass.rst). Its partition P18 signed off
 left by the ECO stage, but the build folder was lost before T16's sign-off,
 the own checks and the hand-off ended, and no report from it was kept. T16's
 own registers read up to 607.6 ps at SS, on a feeder chain that global
-routing takes round the sensor keep-out, so HEAD's flow misses flat
-insertion and skew on that layout.
+routing takes round the sensor keep-out, so HEAD's flow would miss flat
+insertion and skew on that layout (the project's check did not run on it).
 
 Release 1.0 (commit b35dd0c, P15 and T13) signed off at both levels with
 flat insertion and skew missed (462.3 to 630.6 ps, 168.3 ps); doc/release.rst
