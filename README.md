@@ -72,7 +72,8 @@ CI (`make test` on a fresh clone with an empty HOME) passed at 2d21089 in
 new budgets files, which CI's partition placement reads, and the records)
 in 14.5 minutes. It passed again at 7d6b374 (the interface, specification
 and integration notes, and the rebuild's records) in 23.4 minutes, alone on
-a 15-core machine; the commit after it changes this README only.
+a 15-core machine, and at 83b852a (records only) in 24.8 minutes; the
+commit after it changes this README only.
 
 ## Targets
 
